@@ -1,0 +1,842 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  Gaida-DNC block specification
+.. ---------------------------------------------------------------------------
+
+================================
+Gaida-DNC Specification
+================================
+
+1. Design
+=========
+
+Gaida-DNC is the coherence directory home node of one DDR5-4800 channel on a
+96-core server die that carries 12 such nodes. It takes coherence messages
+from its mesh stop, runs a microcoded handler for each one on a dual-issue
+handler processor, keeps a 16-bank SEC-DED directory cache and moves line
+data between the mesh and the channel's memory controller through 64 line
+buffers. The node, its mesh stop and its memory controller share the
+1.2 GHz core clock ``clk``. An AHB-Lite slave on the asynchronous 400 MHz
+fabric clock ``hclk`` loads the tables and reads the error counters.
+
+The block is one flat level, ``gaida_dnc``, in ASAP7. Its main figures are
+listed below.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Core clock                     ``clk``, 833 ps (1.2 GHz)
+Fabric clock                   ``hclk``, 2.5 ns, asynchronous to ``clk``
+Modes                          ``func``, ``shift`` (both clocks 10 ns)
+Sustained rate                 one request every 2 cycles (38.4 GB/s)
+Directory                      16 banks x 2 ways x 256 sets, 8,192 entries
+Entry                          56 bits plus 8 SEC-DED check bits
+Handler contexts               8, each with 4 x 64-bit registers
+Microcode store                512 bundles of 128 bits
+Line buffers                   64 x 64 bytes
+Macros                         43 (see table 1.1)
+Sizing parameter               ``DIR_BANKS``, 16 (accepted 8 to 16)
+=============================  ==========================================
+
+The macros are taken from the kit. Table 1.1 lists them.
+
+=================  =====================  =====  ===============
+Use                Macro                  Count  Size (um)
+=================  =====================  =====  ===============
+Directory ways     fakeram_256x64         32     16.72 x 42.0
+Microcode store    fakeram_256x128        2      16.72 x 84.0
+Jump table         fakeram7_256x32        1      8.36 x 42.0
+Line buffers       fakeregfile_64x64      8      8.36 x 28.0
+=================  =====================  =====  ===============
+
+Every macro has its pins on the west edge of its R0 view on M4 and blocks
+M1 to M4, so a macro is placed R0 or MY and M5 to M7 route over it. Each
+macro has one typical Liberty view, so its timing is derated by 10% at
+every corner, and every figure that rests on it is an estimate. The
+project's own behavioural models carry the LEF pin names, because the kit
+ships none that match.
+
+2. Interfaces
+=============
+
+The ports, their timing and the register map are given in the interface
+document (Gaida-DNC Interface, sections 2 to 5). This section gives the
+rules that the rest of this document depends on.
+
+Every port budget counts from the mean clock arrival at the port
+registers, because the neighbours' port registers are matched to this
+block's insertion delay. Every input and output is registered right at
+its pin.
+
+Each header channel carries two message classes, each with its own credit
+wire: class 0 holds requests and forwarded requests, class 1 holds
+responses. Class is ``msg_type[7]``. A credit return is a one-cycle pulse
+on the credit wire of the class whose buffer entry was freed. A sender
+starts with zero credits after reset and counts every pulse from the first
+cycle after reset. The data channels carry one class, and their credits
+count 256-bit flits.
+
+The memory controller returns read data in command order, two 256-bit
+beats per line, and orders a read after an earlier write to the same line.
+The sustained workload assumes a read latency of at most 80 cycles.
+
+3. Message format
+=================
+
+A message is one 128-bit header flit on a header channel. A message that
+carries a 64-byte line is followed on the data channel of the same
+direction by two 256-bit flits, low half first. Data flits follow their
+headers in the order the headers were sent.
+
+The header keeps the field order of the packet layout of "A Practical NoC
+Design for Parallel DES Computation", section IV.A: source and destination
+coordinates first, then the message control fields, then the tracking
+number. The fields are widened for this mesh, and the original requester
+of a forwarded message is added behind the tracking number. Table 3.1
+gives the bit positions.
+
+===========  ========  =====================================================
+Field        Bits      Use
+===========  ========  =====================================================
+src_x        127:124   sender's mesh stop, x
+src_y        123:120   sender's mesh stop, y
+src_port     119:118   sender's port at its stop
+dst_x        117:114   receiver's mesh stop, x
+dst_y        113:110   receiver's mesh stop, y
+dst_port     109:108   receiver's port (3 is the stop's shared agent)
+msg_type     107:100   opcode; bit 7 is the class, bit 6 says a line follows
+txn_id       99:92     tracking number of the sender
+line         91:66     channel-local line number
+req_x        65:62     original requester, x (forwarded messages)
+req_y        61:58     original requester, y
+req_port     57:56     original requester, port
+req_txn      55:48     original requester's tracking number
+ack_count    47:40     invalidation acknowledgements to expect
+reserved     39:0      zero when sent, ignored when received
+===========  ========  =====================================================
+
+Cores sit at mesh stops with x 0 to 7 and y 0 to 3, three per stop on
+ports 0 to 2. The core number is {y[1:0], x[2:0], port[1:0]} and the stop
+number, which is also the core's sharer bit, is {y[1:0], x[2:0]}. The
+three cores of a stop share one agent at port 3, which takes invalidations
+for all three and answers once. The node's own coordinates are set in the
+register ``NODE_ID``.
+
+Table 3.2 lists the message types. Every other opcode has an invalid
+jump-table entry, so the node drops it and counts it in ``BAD_MSG``.
+
+========  ===========  =====  ====  ==================================
+Opcode    Name         Class  Line  Meaning
+========  ===========  =====  ====  ==================================
+0x01      GETS         0      no    read for a shared copy
+0x02      GETM         0      no    read for an exclusive copy
+0x43      PUTM         0      yes   writeback of an owned line
+0x10      FWD_GETS     0      no    to the owner: send the line home
+0x11      FWD_GETM     0      no    to the owner: send the line home, drop it
+0x12      INV          0      no    to a stop: invalidate, acknowledge
+0x13      RECALL       0      no    to the owner: write the line back, drop it
+0xC1      OWN_DATA_S   1      yes   owner's answer to FWD_GETS
+0xC2      OWN_DATA_M   1      yes   owner's answer to FWD_GETM
+0x83      INV_ACK      1      no    stop's answer to INV
+0xC4      RECALL_DATA  1      yes   owner's answer to RECALL
+0xD0      DATA_S       1      yes   line for a shared copy
+0xD1      DATA_M       1      yes   line for an exclusive copy, with ack_count
+0x92      RETRY        1      no    request refused; send it again later
+0x93      WB_ACK       1      no    writeback done; the writeback buffer may free
+0x94      ERROR        1      no    line unavailable (uncorrectable entry)
+========  ===========  =====  ====  ==================================
+
+4. Coherence protocol
+=====================
+
+4.1 States
+----------
+
+The directory keeps one of four states for each line that it tracks. A
+line without an entry is treated as invalid.
+
+=====  ========  ===========================================================
+Code   State     Meaning
+=====  ========  ===========================================================
+0      invalid   no core holds the line; memory is current
+1      shared    the stops in the sharer vector may hold read-only copies
+2      owned     the core in the owner field holds the only copy, maybe dirty
+3      busy      a forward, a recall or its acknowledgements are outstanding
+=====  ========  ===========================================================
+
+A handler never waits for a message. A transaction that needs another
+message before it completes leaves the entry busy, and every request that
+finds a line busy is answered with RETRY. In a busy entry the owner and
+sharer fields record what the outstanding answer needs (table 4.2).
+
+4.2 Handlers
+------------
+
+Dispatch starts every message's handler at the jump-table base of its
+opcode plus four times a start offset from the prefetched directory
+state, so the common handlers need no state branch, and each start has
+four sequential bundles before the next. Table 4.1 lists the offsets.
+
+======  =================================================================
+Offset  Prefetched result
+======  =================================================================
+0       miss with an invalid way free, or no prefetch for this opcode
+1       hit, shared
+2       hit, owned
+3       hit, busy
+4       miss, both ways valid, at least one way not busy (victim given)
+5       miss, both ways busy
+6       no hit, and a way of the set is uncorrectable
+7       not used (dispatch never starts it)
+======  =================================================================
+
+Table 4.2 gives every handler's action and its bundle count. R is the
+requester (the sender of the request), n the number of sharer stops,
+and "victim" the entry that the bank offered at offset 4.
+
+===========  ======  ==============================================================  ========
+Message      Offset  Action                                                          Bundles
+===========  ======  ==============================================================  ========
+GETS         0       entry := shared {R's stop}; read memory, DATA_S to R parked     1
+GETS         1       add R's stop to sharers; read memory, DATA_S to R parked        1
+GETS         2       FWD_GETS to owner (requester R); busy, sharers := {R's stop}    1
+GETS, GETM   3, 5    RETRY to R                                                      1
+GETS, GETM   4       RETRY to R; victim busy; INV to each victim sharer (answers     5 + 2n
+                     home) or RECALL to the victim owner
+GETS, GETM   6       ERROR to R; directory and memory unchanged                      1
+GETM         0       entry := owned by R; read memory, DATA_M to R (ack 0) parked    1
+GETM         1       owned by R; read memory, DATA_M to R with ack_count n parked;   2 + 2n
+                     INV to each sharer stop (answers R)
+GETM         2       FWD_GETM to owner (requester R); busy, owner := R               1
+PUTM         2       if owner is R: entry invalid, write memory, WB_ACK to R         2
+PUTM         0,1,4   stale: WB_ACK to R, data dropped                                1
+PUTM         2 (not R)  stale: WB_ACK to R, data dropped                             2
+PUTM         3, 5    RETRY to R, data dropped                                        1
+PUTM         6       ERROR to R                                                      1
+OWN_DATA_S   3       write memory; shared, add sender's stop; DATA_S to requester    2
+OWN_DATA_M   3       DATA_M (ack 0) to requester; owned (owner already R)            1
+INV_ACK      3       clear sender's stop; invalid when it was the last               1 or 2
+RECALL_DATA  3       write memory; entry invalid                                     1
+other        other   dropped and counted in BAD_MSG (protocol error)                 1
+===========  ======  ==============================================================  ========
+
+The sustained workload (section 14) is half GETS to shared lines, a
+quarter GETM to lines not held and a quarter PUTM of owned lines. Its
+mean is 0.5 x 1 + 0.25 x 1 + 0.25 x 2 = 1.25 bundles a request, below the
+limit of 2.
+
+4.3 What the node assumes of the mesh and the cores
+---------------------------------------------------
+
+- The mesh delivers each class in order between one sender and one
+  receiver, and never lets a class-0 message block a class-1 message.
+- A core always sinks class-1 messages, because it has a request
+  outstanding for each of them.
+- A core takes a class-0 message only when it can send the answer, and
+  its answers are class 1.
+- A core that has sent PUTM keeps the line in a writeback buffer until
+  WB_ACK, RETRY or ERROR, and answers FWD_GETS, FWD_GETM and RECALL from
+  it. A core retries PUTM after RETRY.
+- A requester of GETM waits for DATA_M and for ack_count INV_ACK messages
+  before it writes. A forwarded request that reaches it meanwhile waits.
+- The agent of a stop answers every INV with one INV_ACK, whether or not
+  its cores held the line.
+
+4.4 Flow control inside the node
+--------------------------------
+
+The node always sinks class-1 headers. Its receive queues hold four
+headers of each class, so at most four credits of a class are
+outstanding. One of the eight contexts is kept for responses, so a
+request never holds the last context. Dispatch allocates a line buffer
+to GETS and GETM only while more than eight buffers are free, so eight
+stay for messages that carry a line. A message that carries a line gets
+its buffer when its first data flit arrives, and dispatch starts its
+handler only when both flits are written.
+
+Class-1 messages that the node sends (data, RETRY, WB_ACK, ERROR) need
+only class-1 transmit credits, which the cores always return, so a
+handler that sends only class 1 always ends. Class-0 sends (forwards,
+INV, RECALL) can wait for the cores, which in turn wait only for class-1
+traffic. The protocol models (section 15) check this argument.
+
+5. Handler processor
+====================
+
+5.1 Contexts
+------------
+
+Each of the 8 contexts holds 4 registers of 64 bits (r0 to r3), the
+message header (H, 128 bits), its PC, a line buffer number and two fields
+that dispatch derives from the header's source: the sender's core number
+and its one-hot stop mask. Building them from the separate x and y fields
+would take four dependent bundles. At handler start dispatch writes r0
+with the prefetched directory result (section 6.4) and clears r1 to r3.
+
+5.2 Operand sources
+-------------------
+
+Every slot names up to two sources with a 3-bit selector. Table 5.1 gives
+the selectors.
+
+========  ==========================================================
+Selector  Source
+========  ==========================================================
+0 to 3    r0 to r3
+4         HL, header bits 63:0
+5         HH, header bits 127:64
+6         CX, the context word: [31:0] stop mask, [38:32] core number,
+          [45:40] line buffer, [46] buffer valid, others 0
+7         IMM, the slot's 16-bit immediate, zero-extended
+========  ==========================================================
+
+5.3 Bundle and slot format
+--------------------------
+
+A bundle is 128 bits: slot 0 in bits 63:0 and slot 1 in bits 127:64. Both
+slots issue together. Table 5.2 gives the slot fields.
+
+=======  ======  ====================================================
+Bits     Field   Use
+=======  ======  ====================================================
+63:59    op      operation (table 5.3)
+58       end     the handler ends after this bundle
+57:56    rd      destination register
+55:53    sa      source A selector
+52:50    sb      source B selector
+49:44    pa      bit position in A
+43:38    pb      bit position in B
+37:32    len     field length, 1 to 63 (0 means 64)
+31:16    imm     immediate
+15:0     func    operation's options (table 5.4)
+=======  ======  ====================================================
+
+The field of A is ``F(A) = (A >> pa) & ones(len)``, and likewise ``F(B)``
+with pb. Table 5.3 lists the operations.
+
+====  ======  ===============================================================
+Op    Name    Action
+====  ======  ===============================================================
+0     NOP     nothing
+1     EXT     rd := F(A)
+2     INS     rd := B with bits [pb +: len] replaced by F(A)
+3     MASK    func[0] = 0: rd := 1 << F(A); func[0] = 1: rd := ones(len) << pb
+4     LOGIC   rd := A and B, A or B, A and not B, A xor B (func[1:0] = 0 to 3)
+5     LOW     func[0] = 0: rd := index of the lowest set bit of A (64 if none);
+              func[0] = 1: rd := A and (A - 1)
+6     CNT     rd := number of set bits in F(A)
+7     BR      branch to func[8:0] if F(A) compares with F(B), or with imm
+              when sb = 7, as func[11:9] says (0 always, 1 equal, 2 not equal);
+              func[12] set: a taken branch cancels the other slot
+8     DRD     directory read of line F(A) (len 26); result to rd (section 6.4)
+9     DWR     directory write of line F(A) (table 5.5)
+10    SEND    message to the mesh (table 5.6)
+11    MRD     memory read of the line into the context's buffer, with the reply
+              of table 5.6 parked until the second beat is written
+12    MWR     memory write of the line from the context's buffer
+====  ======  ===============================================================
+
+Both slots read their sources before either writes, and a later slot
+never sees the other slot's result in the same bundle. A bundle holds at
+most one BR, one SEND and one MRD or MWR, and at most one END takes effect.
+A taken branch overrides END. Codes 13 to 31 are reserved and issue as NOP.
+
+Table 5.5 gives the options of DWR. The entry fields are those of section
+6.1. The way is bit 57 of source B, which is normally r0 from the
+prefetch.
+
+=========  ==============================================================
+func bits  Meaning
+=========  ==============================================================
+0          write the tag (always the line's own tag)
+1          write the state, from imm[1:0]
+2          write the owner
+3          write the sharers
+5:4        owner value: 0 B[38:32], 1 CX core number, 2 imm[8:2], 3 zero
+7:6        sharer value: 0 B[31:0], 1 CX stop mask, 2 all ones, 3 zero
+8          limit the sharer write to the bits of the CX stop mask
+=========  ==============================================================
+
+A write with bits 0 to 3 set and bit 8 clear is a full write, and it
+clears an uncorrectable entry. Any other write is a masked field update.
+
+Table 5.6 gives the options of SEND, which MRD shares for its parked reply.
+
+=========  ==============================================================
+func bits  Meaning
+=========  ==============================================================
+1:0        destination: 0 H's source, 1 core number F(A) (len 7),
+           2 stop F(A) (len 5) at port 3, 3 H's original requester
+3:2        requester fields: 0 zero, 1 H's source and txn_id,
+           2 H's requester fields, 3 this node (NODE_ID, txn 0)
+4          the line follows from the context's buffer
+5          ack_count := F(B) (len 8), else 0
+6          line := F(B) (len 26), else H's line
+=========  ==============================================================
+
+The message type is imm[7:0]. The txn_id is H's req_txn for destination
+3 and H's txn_id otherwise. The source fields are ``NODE_ID``.
+
+5.4 Issue
+---------
+
+One bundle issues per cycle, from one ready context, chosen round robin.
+A context is ready when its next bundle is fetched, no register that the
+bundle reads waits for a directory result, and every resource that the
+bundle uses has room: the directory request register of each slot that
+has DRD or DWR, the mesh transmit queue of the class sent, and the memory
+command queue. The store holds 512 bundles in the two 256x128 macros,
+interleaved on PC[0], so a context's next sequential bundle is fetched
+from the other macro while the current one issues. A taken branch costs
+that context one bubble, which other contexts fill.
+
+A bitfield result is bypassed, so a dependent EXT, INS, MASK, LOGIC, LOW
+or CNT issues in the next cycle. A DRD result is written 6 cycles after
+its issue without contention, and a scoreboard holds bundles that read
+its register until then.
+
+A context ends after its END bundle, once every directory write that it
+issued has been granted. Its line buffer is then released to the line
+buffer unit, which frees it when the last read that the context started
+has finished.
+
+6. Directory cache
+==================
+
+6.1 Entry and code
+------------------
+
+An entry is 56 bits. Table 6.1 gives its fields.
+
+=========  ======  ==============================================
+Field      Bits    Use
+=========  ======  ==============================================
+tag        55:41   {line[3], line[25:12]}
+state      40:39   table 4.1 codes
+owner      38:32   core number
+sharers    31:0    one bit per stop
+=========  ======  ==============================================
+
+A stored word is 64 bits, ``{check[7:0], entry[55:0]}``. The code is a
+Hsiao SEC-DED (64, 56) code. Data bit i has as its column the i-th 8-bit
+vector of weight 3 in increasing numeric order (there are exactly 56), and
+check bit j has the unit column 1 << j. Check bit j is the parity of the
+data bits whose column has bit j set. The syndrome is the stored check
+word xor the recomputed one. A zero syndrome is clean, a syndrome equal to
+a data column corrects that bit, one of weight 1 is a check-bit error
+(the data is correct), and any other is uncorrectable.
+
+6.2 Banks and mapping
+---------------------
+
+Each bank is 2-way set-associative with 256 sets, one way per 256x64
+macro. A line goes to slice ``s = line[3:0]``, and slice s to bank
+``s mod DIR_BANKS``. The set is ``line[11:4]`` and the tag
+``{line[3], line[25:12]}``, so every value from 8 to 16 builds, and
+line[3] tells apart the two slices that share a bank. Each bank returns
+with a victim the slice of that entry, so a handler rebuilds its line as
+``{tag[13:0], set, slice}``.
+
+6.3 Crossbar
+------------
+
+The crossbar has four requesters: slot 0, slot 1, dispatch prefetch and
+configuration. All four request registers sit in the hub at the centre of
+the block. Arbitration is central: sixteen four-input arbiters in the hub
+grant each bank at most one request per cycle, oldest first, and round
+robin among requests of equal age. A request that is not granted stays in
+its register and holds its requester, so each requester is granted at
+most once per cycle, and its results return at most once per cycle,
+exactly four cycles after the grant. The return select at the requester
+is the grant delayed by four cycles, a 16:1 AND-OR select.
+
+A bank whose write buffer is nearly full raises a flag, and the hub
+grants it nothing in the next cycle, so the write-back takes the macros.
+
+6.4 Read result
+---------------
+
+A read returns 64 bits to its requester. Table 6.2 gives the format.
+
+=========  =======================================================
+Bits       Use
+=========  =======================================================
+55:0       the entry (the hit way, or the victim on a miss)
+56         hit
+57         way of the entry
+58         full: a miss with no invalid way
+59         uncorrectable: no hit, and a way of the set is uncorrectable
+63:60      slice of the returned entry
+=========  =======================================================
+
+On a miss with an invalid way free, bits 55:0 are zero and bit 57 gives
+the free way (way 0 first). On a miss without one, the bank offers a way
+that is not busy, a shared one before an owned one, way 0 before way 1;
+if both are busy it returns way 0 with state busy. A poisoned way is never
+free and never offered.
+
+6.5 Bank pipeline
+-----------------
+
+Every request, read or write, reads the whole set. A write is a masked
+field update: the bank corrects the word, merges the update, re-encodes it
+and puts it into its write buffer. The write buffer writes a word back in
+a cycle in which no request uses the macros. Table 6.3 gives the read
+path, cycle 0 being the issue of the DRD.
+
+=====  ======================  ==============================================
+Cycle  Place                   Work
+=====  ======================  ==============================================
+0      issue                   decode, operand read, bank, set and tag split,
+                               request register in the hub
+1      hub and request wires   central arbitration, transit of up to 200 um,
+                               bank input register
+2      bank                    write-back data encode, macro address and
+                               enable, both ways read
+3      bank                    macro read, syndrome of both ways, raw tag
+                               compare
+4      bank                    correction, merge of pending writes to the set,
+                               hit and way select, result register
+5      return wires            transit back, 16:1 select by the delayed grant,
+                               return register at the requester
+6      issue                   dependent bundle issues with the result bypassed
+=====  ======================  ==============================================
+
+The count is the same for every bank, and without contention it meets the
+6-cycle limit of the specification.
+
+A read takes the value of every write granted before it: the macro word,
+then, newest last, the write-buffer entries of its set, the result of the
+write one cycle ahead of it, and the words that drained to the macros
+while it was in cycles 3 and 4, which a shadow register keeps until it
+has merged them. A pending write therefore reaches a same-line read
+without a stall.
+
+A corrected single-bit error is counted and written back as the value
+that the read returned, never as the raw corrected word. If a way is
+uncorrectable, the bank never writes it by a masked update; it keeps it
+poisoned, counts it and logs bank, set and way in ``ERR_LOG``. Only a full
+write clears it. Each bank has a 16-bit saturating counter of corrected
+and one of uncorrectable errors.
+
+6.6 Initial walk
+----------------
+
+After a core reset every bank writes all 256 sets of both ways with an
+invalid, correctly encoded entry, one set a cycle. No port accepts a
+transfer until the walk ends, 256 cycles after the reset tree releases
+the banks.
+
+7. Line data
+============
+
+Each line buffer row is spread over the eight two-port macros, one
+64-bit word in each, so a 256-bit flit writes or reads four macros in one
+cycle (flit 0 in macros 0 to 3, flit 1 in macros 4 to 7). The writers are
+the mesh receive data channel and the memory controller's read data. The
+readers are the mesh transmit data channel and the memory controller's
+write data. Each half has one write and one read port, and a
+fixed-priority arbiter with a starvation bound of 4 cycles serves them.
+
+A send names the buffer whose data follows its header. A reply that needs
+memory data is parked with its buffer number in the memory controller's
+read-return FIFO and released to mesh transmit when the second beat is
+written, so the handler ends at the send. Memory controller commands and
+mesh headers leave from separate queues. A buffer is free again when its
+context has ended and every read of it has finished.
+
+8. Configuration
+================
+
+The AHB-Lite slave runs on ``hclk``. A transfer is held with
+``ahb_hreadyout`` low while a four-phase request and acknowledge
+handshake carries it into the ``clk`` domain through two-flop
+synchronizers, with the address and data held stable as qualified data.
+A level that says the core is in reset or in its initial walk crosses
+back to ``hclk`` through its own synchronizer. A transfer held when it
+rises ends with ERROR, and a transfer started while it is high ends with
+ERROR.
+
+The ``clk`` side takes a request only after it has seen the request low
+since its own reset. After its own reset the ``hclk`` side raises a flush
+request, and holds new transfers waiting until the ``clk`` side has
+finished any access that it had taken and acknowledged the flush. So an
+old access's acknowledge never completes a new one.
+
+The bridge stages four 32-bit writes into one 128-bit bundle, because the
+microcode macro has no write mask. A jump-table entry changes in one 32-bit
+write. Microcode is written only into bundles that no jump-table entry
+reaches, or while ``CTRL.stop`` holds dispatch and every context is idle.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+Table 9.1 lists the clocks.
+
+=======  ======  =======  ===========================================
+Clock    Port    Period   Domain
+=======  ======  =======  ===========================================
+clk      clk     833 ps   core, mesh and memory controller ports
+hclk     hclk    2.5 ns   AHB-Lite slave only, asynchronous to clk
+=======  ======  =======  ===========================================
+
+9.2 Resets
+----------
+
+``rst_n`` resets the whole channel domain (node, mesh stop and memory
+controller) and ``hresetn`` resets the fabric's AHB side. Both are
+deasserted on an edge of their own clock outside the block, so each is
+timed as a synchronous input and spread through a register tree, with no
+synchronizer that would blind a port in the first cycles after release.
+ASAP7 scan flops have no asynchronous reset, so every flop resets
+synchronously.
+
+The reset tree of each domain has two register stages: one at the pin and
+one per region. Every unit's flops see reset two cycles after the pin.
+Both transmit credit inputs pass through two flops without reset, so the
+credit counters, which leave reset two cycles after the pin, see every
+pulse that the mesh stop returns from the first cycle after its own reset.
+
+Table 9.2 states what each port shows while its domain is in reset and
+after it.
+
+===================  ==================================================================
+Port group           Behaviour
+===================  ==================================================================
+mesh receive         no credit is returned during reset or the walk; the eight initial
+                     header credits (four of each class) and the data credits follow as
+                     one pulse a cycle per wire from the cycle after the walk ends
+mesh transmit        valid low during reset; credits counted from the first cycle
+                     after the pin's release (through the two delay flops)
+memory controller    valid low and mc_rd_ready low during reset and the walk
+AHB-Lite, core reset a held or new transfer ends with ERROR while the core is not ready
+AHB-Lite, hclk reset ahb_hreadyout high during reset; the first transfer after reset
+                     waits until the flush is acknowledged, then proceeds
+===================  ==================================================================
+
+A reset of one domain alone leaves the other running.
+
+9.3 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns, ``scan_en`` is 1 and every clock gate is open through its test
+enable. The scan chains do not cross domains: chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``hclk`` flops.
+
+Clock gates, synchronizers and macros stand behind wrapper modules. Clock
+gates use the kit's ICG cell with its test enable on ``scan_en``.
+
+10. Floorplan
+=============
+
+Section 10 is completed at the first synthesis (section 13).
+
+11. Clock tree and power grid
+=============================
+
+The clock enters at the centre of the north edge and runs down the centre
+stripe to an H-tree at the hub, which reaches each column pair and then
+each bank channel. Every flop and macro clock pin is at most 380 ps from
+the ``clk`` pin at SS, and the design target is 340 ps. The tree and the
+clock gates are LVT, and an ICGx1 drives at most about 8 flops. The 51
+macro clock pins are tapped about 60 ps ahead of the registers that drive
+their inputs at SS, because the macros need 50 ps of hold at every corner.
+
+Signals route on M1 to M7. The grid's straps run on M8 and M9, joined to
+the M1 and M2 rails and to the macros' M4 pins by via stacks.
+
+12. Timing budgets
+==================
+
+At SS with 25 ps of setup uncertainty and 5% OCV a register-to-register
+path has about 760 ps. A mesh port leaves about 470 ps inside the block,
+a memory controller port about 380 ps and an AHB port about 1.37 ns, so
+every port is registered at its pin.
+
+13. Sizing
+==========
+
+Section 13 is completed at the first synthesis.
+
+14. Sustained workload
+======================
+
+The workload issues requests from all 96 cores to lines spread evenly
+over the 16 slices: half GETS to shared lines, a quarter GETM to lines
+not held and a quarter PUTM of owned lines. The testbench's memory
+controller answers reads after 60 cycles (and 80 in a second run). The
+figure ``request_interval`` is the mean number of cycles between accepted
+requests over the steady-state window, and it must be 2.0 or less.
+
+15. Protocol models
+===================
+
+Section 15 is completed when the models have run.
+
+16. Unit interfaces
+===================
+
+The units of table 16.1 are connected as the top level ``gaida_dnc``
+instantiates them. Every signal is in the ``clk`` domain unless it is
+named for the crossing (section 8). Every unit takes ``clk``, a
+synchronous active-high reset from the reset tree of its region, and
+``scan_en`` for its clock gates.
+
+============  ======================  ============================================
+Instance      Module                  Function
+============  ======================  ============================================
+u_rst         rst_tree                reset registers, core_ready
+u_mesh_rx     mesh_rx                 pin registers, class queues, receive credits
+u_mesh_tx     mesh_tx                 class queues, data flits, transmit credits
+u_dispatch    dispatch                jump table, prefetch, context start
+u_issue       issue                   microcode store, select, decode, both slots
+u_ctx         context_file            8 contexts
+u_send        send                    header composition, staging
+u_xbar        dir_xbar                hub registers, arbiters, return select
+g_bank[b]     dir_bank                one directory bank
+u_lbuf        line_buffer             8 macros, allocation, reader counts
+u_mc          mc_if                   commands, read-return FIFO, write data
+u_ahb         ahb_slave               AHB-Lite on hclk, crossing
+u_bridge      cfg_bridge              crossing into clk, access decode
+u_cfg         cfg_regs                control, status, counters
+============  ======================  ============================================
+
+16.1 Handshakes
+---------------
+
+A ``*_valid`` with ``*_ready`` transfers in a cycle in which both are
+high. An ``*_ok`` answers an allocation request in the same cycle, and
+the allocation is made when valid and ok are both high. ``*_done`` is a
+one-cycle pulse that ends a configuration access, with read data valid in
+that cycle. Claims, completions, releases, grants, ``fill_valid``,
+``ctx_done`` and ``rxq_pop`` are one-cycle pulses.
+
+16.2 Receive queues to dispatch
+-------------------------------
+
+``rxq_valid[k]`` says that the head of class queue k is ready: a header
+without a line, or one whose two flits are written into buffer
+``rxq_buf[6k +: 6]`` (``rxq_has_buf[k]`` set). Its header is
+``rxq_hdr[128k +: 128]``. ``rxq_pop[k]`` removes the head, and the queue
+returns one class-k credit on ``mesh_rx_hdr_credit[k]`` a cycle later.
+
+16.3 Line buffers
+-----------------
+
+``alloc_rx`` serves mesh_rx for a line that arrives, from any free
+buffer. ``alloc_req`` serves dispatch for GETS and GETM, and is ok only
+while more than eight buffers are free. Both can be granted in one cycle,
+with different buffers.
+
+Each buffer has an owner flag and a reader count. A buffer is owned from
+its allocation until ``rel_ctx`` (the context that held it ended) or
+``rel_drop`` (dispatch dropped its message). ``claim_msg`` adds one reader
+for a mesh message with the line, and ``claim_mem`` one for an MWR or for
+an MRD's parked reply. ``done_tx`` and ``done_mc`` remove one reader, when
+mesh_tx or mc_if has read both halves. A buffer is free when it is not
+owned and has no reader.
+
+The four data ports (``rxw``, ``mcw`` write; ``txr``, ``mcr`` read) move
+one 256-bit half (``*_half``) of one buffer. A read's data is valid in
+the cycle after the cycle in which ready was high. Each half's write port
+and read port have fixed-priority arbiters (memory controller first) with
+a starvation bound of 4 cycles.
+
+16.4 Context start and end
+--------------------------
+
+Dispatch allocates contexts. ``fill_valid`` starts context ``fill_ctx`` at
+``fill_pc`` and writes its header, r0, core number, stop mask and buffer
+into the context file. ``ctx_done[i]`` pulses when context i has ended,
+and ``ctx_lines`` gives the line field of every context's header, for the
+same-set hold. ``ctx_idle`` is high when no context runs.
+
+16.5 Context file
+-----------------
+
+``cf_rd_ctx`` selects a context, and ``cf_rd_regs`` ({r3, r2, r1, r0}),
+``cf_rd_hdr`` and ``cf_rd_cx`` (table 5.1) show it in the same cycle.
+There are four write ports, each writing register ``cf_wr_rd[2i +: 2]``
+of context ``cf_wr_ctx[3i +: 3]`` at the clock edge: ports 0 and 1 take
+the bitfield results of slots 0 and 1, and ports 2 and 3 their directory
+read results.
+
+16.6 Directory requests and results
+-----------------------------------
+
+Requester r (table: 0 slot 0, 1 slot 1, 2 prefetch, 3 configuration)
+loads its hub register with ``dq_valid[r]`` and ``dq_data`` when
+``dq_ready[r]`` is high, which it is when the register is empty or its
+request is granted in that cycle. ``dq_grant[r]`` pulses in the cycle of
+the grant (cycle 1 of table 6.3). For a read, ``dr_valid[r]`` and
+``dr_data[64r +: 64]`` follow in the fifth cycle after the grant cycle,
+so a DRD issued in cycle 0 and granted in cycle 1 returns in cycle 6. A
+write returns nothing, and is ordered before every request granted after
+it.
+
+Table 16.2 gives the request word (``dnc_pkg``, ``Q_*``).
+
+=========  =======================================================
+Bits       Use
+=========  =======================================================
+25:0       line
+27:26      operation: 0 read, 1 write, 2 raw read, 3 raw write
+28         way (writes and raw operations)
+32:29      fields written: tag, state, owner, sharers (bit 29 first)
+33         limit the sharer write to the stop mask
+97:34      data: entry layout of table 6.1 (tag ignored), or the raw
+           64-bit word of a raw write
+129:98     stop mask
+=========  =======================================================
+
+A raw read returns the stored 64-bit word of the way, uncorrected, and a
+raw write stores its 64 bits unchanged. Only the configuration requester
+uses them: it addresses entry {bank, set, way} with the line
+``{14'b0, set, bank}`` and the way bit. For the corrected entry window it
+decodes the raw word itself, and for an entry write it encodes the entry
+and writes it raw, so a written entry is always a full write. Raw
+operations take part in the write buffer, forwarding and ordering exactly
+as other reads and writes do. Bank b receives its granted
+request as ``bq_valid[b]`` and ``bq_data``, registers it, raises
+``b_nearly_full[b]`` from a register, and drives its result register on
+``b_ret_valid[b]`` and ``b_ret_data``.
+
+16.7 Handler operations
+-----------------------
+
+Issue hands SEND to send on ``op_msg_*`` and MRD or MWR on ``op_mem_*``
+(``op_mem_write`` set for MWR), with the context's header and buffer. The
+func, type, F(A) and F(B) fields are those of tables 5.3 and 5.6, F(A)
+and F(B) with len as the operation needs. ``op_msg_room[k]`` says that
+send can take a class-k message, and ``op_mem_room`` a memory operation;
+issue issues a bundle only where its operations have room.
+
+Send composes the header and pushes it to mesh_tx (``tx_push_*``, room
+per class ``tx_room``) or to mc_if (``mc_push_*``, ``mc_room``). An MRD's
+push carries its parked reply header. Send also claims the buffer reads.
+
+16.8 Memory controller interface and parked replies
+---------------------------------------------------
+
+mc_if keeps a command queue and a read-return FIFO of 32 entries, each
+with its buffer and, where the MRD asked for one, its parked reply (header
+bits 117:40; the source fields are refilled from ``NODE_ID``). Read beats
+are written to the FIFO head's buffer, half 0 then half 1. After the
+second beat it hands the reply to mesh_tx on ``park_*``. A write command's
+two beats are read from its buffer and sent on ``mc_wr_*`` in command
+order. ``mc_cmd`` is ``{op[1:0], 36'b0, line[25:0]}``, op 01 for a read
+and 10 for a write.
+
+16.9 Configuration access
+-------------------------
+
+cfg_bridge decodes an access (interface document, section 4) and drives
+one of: the jump-table port of dispatch (``jt_cfg_*``), the microcode port
+of issue (``uc_cfg_*``, one 128-bit bundle), the configuration requester
+of the crossbar, or the register port of cfg_regs (``reg_*``, with
+``reg_err`` for an address that has no register). Each port ends its
+access with ``*_done``; the register port answers in the cycle of
+``reg_valid``.
