@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------------------
+# sim.mk  Simulator and linter command lines
+# ---------------------------------------------------------------------------
+
+LINT     := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+SIM      := poppy sim
+SIM_OPTS := --threads 1
+
+# RTL lint of the whole top at one size
+lint:
+	$(LINT) -GDIR_BANKS=$(DIR_BANKS) --top-module gaida_dnc $(RTL_FILES) $(MODEL_FILES) tb/cells/icg_model.sv
