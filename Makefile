@@ -17,6 +17,9 @@ include tools/sim.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include microcode/microcode.mk
+-include tb/bench.mk
+-include $(wildcard tb/unit/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*

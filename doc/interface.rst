@@ -62,7 +62,10 @@ mesh_tx_dat_credit    in    1      one pulse per freed data entry at the mesh st
 
 The node gives the mesh stop four header credits of each class and four
 data credits. It sends them after reset as one pulse a cycle on each wire,
-starting in the cycle after the initial walk ends. A header may be sent
+starting in the cycle after the initial walk ends. In the other direction
+the mesh stop must give the node at least four header credits of each
+class and eight data credits, because the credit loop takes about six
+cycles and the sustained rate sends a line every two cycles. A header may be sent
 only with a credit of its class (``msg_type[7]``). Data flits follow their
 headers in header order, two per line, low half first.
 
@@ -154,8 +157,9 @@ Offset               Access  Content
 Entry e is ``{bank[3:0], set[7:0], way}``, so e runs from 0 to 8191 and
 banks at or above ``DIR_BANKS`` answer ERROR.
 
-Table 4.1 gives a jump-table entry. An opcode whose entry is not valid is
-dropped and counted.
+Table 4.1 gives a jump-table entry. A message whose opcode has no valid
+entry, or whose entry marks its start offset for dropping, is dropped and
+counted.
 
 ======  ==============================================================
 Bits    Field
@@ -165,7 +169,9 @@ Bits    Field
 9       valid
 10      allocate a line buffer (GETS and GETM)
 11      no prefetch: start at offset 0 without reading the directory
-31:12   zero
+19:12   drop: bit 12 + k set drops a message that finds start offset k,
+        counted in BAD_MSG, without starting a handler
+31:20   zero
 ======  ==============================================================
 
 A microcode bundle is written by four word writes. Words 0, 1 and 2 are

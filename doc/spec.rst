@@ -179,7 +179,8 @@ four sequential bundles before the next. Table 4.1 lists the offsets.
 ======  =================================================================
 Offset  Prefetched result
 ======  =================================================================
-0       miss with an invalid way free, or no prefetch for this opcode
+0       miss with an invalid way free, a hit on an invalid entry, or no
+        prefetch for this opcode
 1       hit, shared
 2       hit, owned
 3       hit, busy
@@ -200,8 +201,8 @@ GETS         0       entry := shared {R's stop}; read memory, DATA_S to R parked
 GETS         1       add R's stop to sharers; read memory, DATA_S to R parked        1
 GETS         2       FWD_GETS to owner (requester R); busy, sharers := {R's stop}    1
 GETS, GETM   3, 5    RETRY to R                                                      1
-GETS, GETM   4       RETRY to R; victim busy; INV to each victim sharer (answers     5 + 2n
-                     home) or RECALL to the victim owner
+GETS, GETM   4       RETRY to R; victim busy; INV to each victim sharer (answers     3 + 2n,
+                     home) or RECALL to the victim owner                             or 3
 GETS, GETM   6       ERROR to R; directory and memory unchanged                      1
 GETM         0       entry := owned by R; read memory, DATA_M to R (ack 0) parked    1
 GETM         1       owned by R; read memory, DATA_M to R with ack_count n parked;   2 + 2n
@@ -216,7 +217,7 @@ OWN_DATA_S   3       write memory; shared, add sender's stop; DATA_S to requeste
 OWN_DATA_M   3       DATA_M (ack 0) to requester; owned (owner already R)            1
 INV_ACK      3       clear sender's stop; invalid when it was the last               1 or 2
 RECALL_DATA  3       write memory; entry invalid                                     1
-other        other   dropped and counted in BAD_MSG (protocol error)                 1
+other        other   protocol error: dispatch drops it and counts it in BAD_MSG      0
 ===========  ======  ==============================================================  ========
 
 The sustained workload (section 14) is half GETS to shared lines, a
@@ -247,9 +248,18 @@ limit of 2.
 The node always sinks class-1 headers. Its receive queues hold four
 headers of each class, so at most four credits of a class are
 outstanding. One of the eight contexts is kept for responses, so a
-request never holds the last context. Dispatch allocates a line buffer
-to GETS and GETM only while more than eight buffers are free, so eight
-stay for messages that carry a line. A message that carries a line gets
+request never holds the last context.
+
+Dispatch takes headers from the queues into eight message slots, at most
+seven of them requests, and reads their jump-table entries and
+prefetches. It allocates a context only when the prefetch result returns:
+a request starts only while two contexts are free and a response while
+one is, and a result that finds no context it may take is dropped and the
+directory read again. Allocating at the pop would hold each context for
+the whole prefetch, about 14 cycles, and cap the rate near one request
+every two cycles. Dispatch allocates up to three line buffers ahead, only
+while more than eight are free, so eight stay for messages that carry a
+line, and it takes a GETS or GETM from its queue only while it holds one. A message that carries a line gets
 its buffer when its first data flit arrives, and dispatch starts its
 handler only when both flits are written.
 
@@ -393,6 +403,13 @@ A bitfield result is bypassed, so a dependent EXT, INS, MASK, LOGIC, LOW
 or CNT issues in the next cycle. A DRD result is written 6 cycles after
 its issue without contention, and a scoreboard holds bundles that read
 its register until then.
+
+Every MRD carries its parked reply with the line (table 5.6, func bit 4),
+and the assembler refuses one without it, because an MRD without a reader
+would leave its buffer unclaimed while memory writes it. ``NODE_ID`` is
+read when a header leaves send, so it may be changed only while the node
+is idle. It resets with the core, so software writes it again after every
+core reset.
 
 A context ends after its END bundle, once every directory write that it
 issued has been granted. Its line buffer is then released to the line
@@ -821,7 +838,7 @@ push carries its parked reply header. Send also claims the buffer reads.
 16.8 Memory controller interface and parked replies
 ---------------------------------------------------
 
-mc_if keeps a command queue and a read-return FIFO of 32 entries, each
+mc_if keeps a command queue and a read-return FIFO of 48 entries, each
 with its buffer and, where the MRD asked for one, its parked reply (header
 bits 117:40; the source fields are refilled from ``NODE_ID``). Read beats
 are written to the FIFO head's buffer, half 0 then half 1. After the
