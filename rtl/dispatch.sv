@@ -328,7 +328,8 @@ module dispatch
 
   // Drop of an invalid opcode, or of a message in a state that its entry
   // marks as a protocol error
-  logic ret_drop;
+  logic       ret_drop;
+  logic [2:0] ret_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -460,7 +461,6 @@ module dispatch
   logic [2:0] ret_wr;
   logic [2:0] ret_rd;
   logic [3:0] ret_count;
-  logic [2:0] ret_slot;
 
   assign ret_slot = ret_slot_q[ret_rd];
 
