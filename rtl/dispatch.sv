@@ -522,7 +522,7 @@ module dispatch
   assign ready_start   = ~pf_ret_valid & (|ready_request);
 
   assign fill_go    = ret_start | ready_start;
-  assign fill_sel   = ret_start ? ret_slot : ready_sel;
+  assign fill_sel   = pf_ret_valid ? ret_slot : ready_sel;
   assign fill_ctx_d = lowest(ctx_free);
   assign fill_pc_d  = slot_base[fill_sel] + (pf_ret_valid ? {4'd0, offset, 2'd0} : 9'd0);
   assign fill_r0_d  = pf_ret_valid ? pf_ret_data : 64'd0;
