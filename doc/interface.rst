@@ -201,7 +201,9 @@ ERR_LOG     31      valid; 12:9 bank, 8:1 set, 0 way of the last uncorrectable e
 BAD_MSG     15:0    dropped messages, saturating; a write clears it
 ==========  ======  ============================================================
 
-The error counters are 16-bit and saturating, and a write clears one. The
+The error counters are 16-bit and saturating. A write to either counter
+of a bank clears both of that bank's counters, and an error in the same
+cycle as the clear is kept. The
 registers reset with the core reset, except that the AHB side's own state
 resets with ``hresetn``.
 

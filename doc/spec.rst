@@ -486,7 +486,9 @@ Bits       Use
 =========  =======================================================
 
 On a miss with an invalid way free, bits 55:0 are zero and bit 57 gives
-the free way (way 0 first). On a miss without one, the bank offers a way
+the free way (way 0 first). An uncorrectable result has bits 55:0 zero,
+way 0 and full 0. A victim carries its own slice, from its tag bit 14;
+every other result carries the request's slice. On a miss without one, the bank offers a way
 that is not busy, a shared one before an owned one, way 0 before way 1;
 if both are busy it returns way 0 with state busy. A poisoned way is never
 free and never offered.
@@ -522,18 +524,27 @@ The count is the same for every bank, and without contention it meets the
 6-cycle limit of the specification.
 
 A read takes the value of every write granted before it: the macro word,
-then, newest last, the write-buffer entries of its set, the result of the
-write one cycle ahead of it, and the words that drained to the macros
-while it was in cycles 3 and 4, which a shadow register keeps until it
-has merged them. A pending write therefore reaches a same-line read
-without a stall.
+then, newest last, the write-buffer entries of its set and the update of
+the write one cycle ahead of it. The write buffer holds two entries, each
+a whole set with a write bit for each way, and its nearly-full flag is
+set while it holds one or more, and during reset and the walk. A request
+looks up the write buffer in cycle 3, so a word that drains while it is
+in cycles 3 and 4 is still found there, and the plan's shadow register is
+not needed. A raw write one cycle ahead is taken in cycle 3, and the
+update of a write one cycle ahead in cycle 4. Each update is encoded as it
+enters the write buffer, and the tag is compared on the corrected word in
+cycle 4. A pending write therefore reaches a same-line read without a
+stall. The pipeline model (section 15) checks this timing.
 
-A corrected single-bit error is counted and written back as the value
-that the read returned, never as the raw corrected word. If a way is
-uncorrectable, the bank never writes it by a masked update; it keeps it
-poisoned, counts it and logs bank, set and way in ``ERR_LOG``. Only a full
-write clears it. Each bank has a 16-bit saturating counter of corrected
-and one of uncorrectable errors.
+Every read or write, raw operations excepted, checks both ways of its
+set. Each way with a corrected error is counted and written back
+corrected, as the request saw it, never as a raw corrected word that
+misses a pending write. Each uncorrectable way is counted, and ``ERR_LOG``
+takes the bank, the set and the last uncorrectable way, so a counter can
+rise by two in one cycle. The bank never writes an uncorrectable way by a
+masked update, and keeps it poisoned; only a full write clears it. Each
+bank has a 16-bit saturating counter of corrected and one of
+uncorrectable errors.
 
 6.6 Initial walk
 ----------------

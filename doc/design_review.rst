@@ -1,0 +1,202 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings against the plan and their cover
+.. ---------------------------------------------------------------------------
+
+================================
+Gaida-DNC Design Review
+================================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who had no part
+in it, each working concrete cases through it. Every finding below gives
+the failing case, its severity, the fix now in the specification and the
+test or run that covers it. Findings DR-18 to DR-22 came from a second
+reading of the plan, and DR-23 onwards from the protocol models
+(section 2).
+
+The table lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A read hit needed four dependent bundles to build the sharer bit
+       from the separate x and y fields, so the node managed one request
+       every 3 to 4 cycles instead of 2.
+     - serious
+     - Dispatch writes the core number and one-hot stop mask into the
+       context, and the handler starts at the offset of the prefetched
+       state. Bundle counts are listed (Specification, table 4.2), mean
+       1.25.
+     - bench run ``workload`` (``request_interval``), handler listing
+   * - DR-2
+     - A reply that waited for memory data held a context or the send unit
+       for the whole memory latency, and a read request had no buffer.
+     - serious
+     - Dispatch allocates a buffer for GETS and GETM; the reply is parked
+       in the read-return FIFO and released after the second beat.
+     - bench runs ``workload`` and ``workload`` at 80 cycles
+   * - DR-3
+     - A writeback ended while its data flits were in flight, so a later
+       read reached memory first and returned stale data.
+     - serious
+     - A message with a line starts its handler only when both flits are
+       written; the memory controller orders a read after a write.
+     - bench collisions run (delayed writeback flits, then a read);
+       message model
+   * - DR-4
+     - Two misses to different lines of one set both saw the same free
+       way, and the second overwrote the first.
+     - serious
+     - Dispatch holds a message whose bank and set match a running
+       context until that context ends.
+     - bench collisions run (two misses to one set, then both entries
+       read over AHB)
+   * - DR-5
+     - Waiting requests let several returns reach one requester in one
+       cycle, so a return could be lost.
+     - serious
+     - Central arbitration in the hub; a request that is not granted holds
+       its register, so each requester gets at most one return a cycle,
+       four cycles after its grant.
+     - crossbar unit test; bench collisions run; pipeline model
+   * - DR-6
+     - A write-back that drained while a same-set read was in cycles 3 and
+       4 was missed by that read, and a scrub could write the stale word
+       back.
+     - serious
+     - A request looks up the write buffer in cycle 3, where a word that
+       drains in its cycles 3 and 4 is still held, and merges it in
+       cycle 4; a scrub writes the corrected value as the request saw it.
+     - pipeline model; bank unit test (gaps 0 to 6); bench collisions
+       run (gaps 1 to 4)
+   * - DR-7
+     - With every line in one bank at the full rate, no cycle was idle, so
+       the write buffer overflowed.
+     - serious
+     - The bank raises a nearly-full flag and the hub grants it nothing for
+       a cycle.
+     - pipeline model with the buffer full; bank unit test; bench
+       collisions run (one bank)
+   * - DR-8
+     - A released prefetch could be granted ahead of the previous
+       handler's waiting write to the same line.
+     - serious
+     - Oldest-first arbitration; dispatch releases a held set only when the
+       holding context has ended.
+     - pipeline model; bench collisions run
+   * - DR-9
+     - A masked write to an uncorrectable entry re-encoded the damaged word
+       as good.
+     - serious
+     - An uncorrectable way is never written by a masked update, stays
+       poisoned, is counted and logged; only a full write clears it.
+     - bench ECC run
+   * - DR-10
+     - A core reset while an AHB transfer was held left the request high,
+       so the transfer was done again after reset, or the slave hung.
+     - serious
+     - A core-not-ready level ends a held transfer with ERROR; the clk side
+       takes a request only after seeing it low since its reset.
+     - bench core reset run
+   * - DR-11
+     - Two-flop synchronizers on the resets kept ports blind for two
+       cycles after release, so a first-cycle transfer or credit was lost.
+     - serious
+     - Both resets are synchronous at the pins and spread by a register
+       tree; credits count from the first cycle.
+     - bench core reset and fabric reset runs (first-cycle accesses)
+   * - DR-12
+     - A request that waited for a context blocked responses behind it in
+       a shared receive queue.
+     - moderate
+     - Class queues, responses first, one context kept for responses.
+     - message model; bench back-pressure run
+   * - DR-13
+     - An AHB write could rewrite a handler while a context ran it.
+     - moderate
+     - Whole bundles are staged; a jump-table entry changes in one write;
+       reachable microcode is written only with dispatch stopped and every
+       context idle.
+     - bench AHB run (handler swap in traffic)
+   * - DR-14
+     - The bank channels and the centre stripe were far over a workable
+       density while the bands were nearly empty, and the context file was
+       under-counted.
+     - serious
+     - Every region is sized from its synthesized area at no more than 65%
+       local density.
+     - floorplan report of per-region density (runs/)
+   * - DR-15
+     - The return stage had to find two of sixteen returns and cross
+       200 um in one cycle.
+     - moderate
+     - The return select is the delayed grant, a 16:1 AND-OR; the hub's
+       return logic may use LVT or SLVT.
+     - per-bank return slack in flat routed timing
+   * - DR-16
+     - Prefetch and configuration requests started up to 340 um from the
+       farthest bank.
+     - moderate
+     - Their request registers sit in the hub.
+     - per-bank request slack in flat routed timing, all four requesters
+   * - DR-17
+     - An RVT clock tree over 380 um with ICGs driving 16 flops missed the
+       380 ps insertion limit, and the early macro tap left no hold margin
+       at FF.
+     - moderate
+     - LVT tree and gates, ICG fanout limited, target 340 ps; macro pins
+       tapped about 60 ps early, with hold buffers for the rest.
+     - insertion-delay report per macro and for the flops; FF hold at
+       macro inputs
+   * - DR-18
+     - A miss in a full set had no start offset, so its handler replaced a
+       live entry and forgot an owner or its sharers.
+     - serious
+     - Start offsets for a full set (victim recalled or invalidated, the
+       request retried) and for a set with both ways busy (retry).
+     - bench victim case; message model
+   * - DR-19
+     - A request that had to become a retry needed a transmit credit that
+       the cores could only return after the node took their
+       acknowledgements, which waited behind that request.
+     - serious
+     - Two classes with their own credits on both header channels, and one
+       context kept for responses; a queue of a class never overflows, so
+       no retry on a full queue is needed.
+     - message model deadlock check; bench back-pressure run
+   * - DR-20
+     - An uncorrectable entry had no start offset, so the miss handler
+       served an owned line from memory.
+     - serious
+     - A start offset for an uncorrectable way when the good way does not
+       hit; its handler answers ERROR and changes nothing.
+     - bench ECC run
+   * - DR-21
+     - Credits returned in the first cycles after reset were lost while the
+       reset tree still held the counters.
+     - moderate
+     - Both transmit credit inputs pass through two flops without reset,
+       as many as the reset tree has stages.
+     - bench core reset run (credits from the first cycle)
+   * - DR-22
+     - After an hclk reset alone, the acknowledge of an access still
+       running on the clk side completed the first new access.
+     - serious
+     - A flush handshake after hresetn: new transfers wait until the clk
+       side has finished and acknowledged the flush.
+     - bench fabric reset run
+
+2. Protocol model findings
+==========================
+
+The findings of the two protocol models are added here when the models
+have run.
