@@ -335,7 +335,8 @@ Op    Name    Action
               func[0] = 1: rd := A and (A - 1)
 6     CNT     rd := number of set bits in F(A)
 7     BR      branch to func[8:0] if F(A) compares with F(B), or with imm
-              when sb = 7, as func[11:9] says (0 always, 1 equal, 2 not equal);
+              itself when sb = 7, as func[11:9] says (0 always, 1 equal,
+              2 not equal; 3 to 7 never taken);
               func[12] set: a taken branch cancels the other slot
 8     DRD     directory read of line F(A) (len 26); result to rd (section 6.4)
 9     DWR     directory write of line F(A) (table 5.5)
@@ -399,10 +400,22 @@ interleaved on PC[0], so a context's next sequential bundle is fetched
 from the other macro while the current one issues. A taken branch costs
 that context one bubble, which other contexts fill.
 
-A bitfield result is bypassed, so a dependent EXT, INS, MASK, LOGIC, LOW
-or CNT issues in the next cycle. A DRD result is written 6 cycles after
-its issue without contention, and a scoreboard holds bundles that read
-its register until then.
+The issue unit has five stages: pick (round robin over the contexts,
+fetch address to the macro of PC[0]), fetch (macro data registered, a
+branch predicted taken), read (decode, scoreboard check, operand read,
+branch resolved), execute (the issue cycle: bitfield operations,
+directory requests, sends) and write. A bundle that finds no room for one
+of its resources does not issue, and its context is picked again.
+
+Bitfield results are written one cycle after issue and forwarded, so a
+dependent EXT, INS, MASK, LOGIC, LOW or CNT issues in the next cycle. A
+DRD result is forwarded in the cycle it arrives, 6 cycles after its issue
+without contention, and written one cycle later; a scoreboard holds a
+bundle that reads or writes its register until then. A branch reads its
+operands one cycle before it issues, so a branch that depends on the
+previous bundle of its context issues three cycles after it, and a
+branch that is not taken costs its context two cycles. DRD, DWR, SEND,
+MRD and MWR take F(A) and F(B) 26 bits wide, whatever len holds.
 
 Every MRD carries its parked reply with the line (table 5.6, func bit 4),
 and the assembler refuses one without it, because an MRD without a reader
@@ -411,8 +424,9 @@ read when a header leaves send, so it may be changed only while the node
 is idle. It resets with the core, so software writes it again after every
 core reset.
 
-A context ends after its END bundle, once every directory write that it
-issued has been granted. Its line buffer is then released to the line
+A context ends after its END bundle, once every directory request that
+it issued has been granted and every read result has been written. At
+most one context ends in a cycle. Its line buffer is then released to the line
 buffer unit, which frees it when the last read that the context started
 has finished.
 
