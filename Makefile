@@ -2,7 +2,7 @@
 # Makefile  Gaida-DNC build, test and implementation
 # ---------------------------------------------------------------------------
 
-DIR_BANKS ?= 16
+DIR_BANKS ?= 8
 BUILD     ?= build
 THREADS   ?= 4
 

@@ -5,7 +5,7 @@
 module gaida_dnc
   import dnc_pkg::*;
 #(
-  parameter int DIR_BANKS = 16
+  parameter int DIR_BANKS = 8
 ) (
   // Clocks and resets
   input  logic           clk,
@@ -653,7 +653,9 @@ module gaida_dnc
     .cx_core_ready  (core_ready)
   );
 
-  cfg_bridge u_bridge (
+  cfg_bridge #(
+    .DIR_BANKS (NB)
+  ) u_bridge (
     .clk            (clk),
     .rst            (rst_centre),
     .scan_en        (scan_en),
