@@ -654,8 +654,8 @@ mesh transmit        valid low during reset; credits counted from the first cycl
                      after the pin's release (through the two delay flops)
 memory controller    valid low and mc_rd_ready low during reset and the walk
 AHB-Lite, core reset a held or new transfer ends with ERROR while the core is not ready
-AHB-Lite, hclk reset ahb_hreadyout high during reset; the first transfer after reset
-                     waits until the flush is acknowledged, then proceeds
+AHB-Lite, hclk reset ahb_hreadyout high from the third hclk cycle of hresetn low; the
+                     first transfer after reset waits until the flush is acknowledged
 ===================  ==================================================================
 
 A reset of one domain alone leaves the other running.
@@ -863,14 +863,26 @@ push carries its parked reply header. Send also claims the buffer reads.
 16.8 Memory controller interface and parked replies
 ---------------------------------------------------
 
-mc_if keeps a command queue and a read-return FIFO of 48 entries, each
+mc_if keeps a command queue and a read-return FIFO of 48 entries (at
+0.375 reads a cycle and about 90 cycles from command to second beat at
+80 cycles of latency, 34 are in use), each
 with its buffer and, where the MRD asked for one, its parked reply (header
 bits 117:40; the source fields are refilled from ``NODE_ID``). Read beats
 are written to the FIFO head's buffer, half 0 then half 1. After the
 second beat it hands the reply to mesh_tx on ``park_*``. A write command's
 two beats are read from its buffer and sent on ``mc_wr_*`` in command
 order. ``mc_cmd`` is ``{op[1:0], 36'b0, line[25:0]}``, op 01 for a read
-and 10 for a write.
+and 10 for a write. ``mc_cmd_ready`` and ``mc_wr_ready`` select the next
+load of their output registers, one mux level ahead of the flop, so a
+command can leave every cycle. The source fields of a parked reply are
+those that send filled from ``NODE_ID`` at its MRD.
+
+The receive data queue holds four flits, two beside the pins and two
+beside the line buffer. A data credit leaves two cycles after its flit is
+written, and ``rxq_valid`` rises two cycles after a carrier's second
+flit. ``tx_room[k]`` and ``mc_room`` mean that a push in this cycle is
+taken. They count a push in flight but not this cycle's pops, and class
+1 keeps one place for a parked reply.
 
 16.9 Configuration access
 -------------------------
