@@ -337,7 +337,8 @@ Op    Name    Action
 7     BR      branch to func[8:0] if F(A) compares with F(B), or with imm
               itself when sb = 7, as func[11:9] says (0 always, 1 equal,
               2 not equal; 3 to 7 never taken);
-              func[12] set: a taken branch cancels the other slot
+              func[12] set: a taken branch cancels the other slot;
+              pb must equal pa and imm must fit the field
 8     DRD     directory read of line F(A) (len 26); result to rd (section 6.4)
 9     DWR     directory write of line F(A) (table 5.5)
 10    SEND    message to the mesh (table 5.6)
@@ -345,6 +346,12 @@ Op    Name    Action
               of table 5.6 parked until the second beat is written
 12    MWR     memory write of the line from the context's buffer
 ====  ======  ===============================================================
+
+The branch unit compares the two fields in place, at bit pa of both
+operands, so no rotate stands on its operand path, which is the longest
+path of the read stage. The assembler refuses a branch whose pb differs
+from its pa or whose immediate does not fit the field, and for every
+other branch this is the same as comparing F(A) with F(B).
 
 Both slots read their sources before either writes, and a later slot
 never sees the other slot's result in the same bundle. A bundle holds at

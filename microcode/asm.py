@@ -271,6 +271,16 @@ def check_slot(slot):
             raise AsmError("br needs always, eq or ne")
         if slot.cond in ("eq", "ne") and ("sa" not in values or "sb" not in values):
             raise AsmError("a compare needs a= and b=")
+        if slot.cond in ("eq", "ne"):
+            # The branch unit compares both fields in place, at pa
+            pa = values.get("pa", 0)
+            length = values.get("len", 0) or 64
+            width = min(length, 64 - pa)
+            if values["sb"] == 7:
+                if values.get("imm", 0) >> width:
+                    raise AsmError(f"the immediate does not fit the {width}-bit field compared")
+            elif values.get("pb", 0) != pa:
+                raise AsmError("a branch compares fields at one position: b's position must equal a's")
     if op in ("send", "mrd"):
         if "type" not in slot.options:
             raise AsmError(f"{op} needs type=")

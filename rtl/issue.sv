@@ -579,14 +579,14 @@ module issue
                                        r_from_exec[2*br_slot+1], r_from_ret[2*br_slot+1]};
 
   issue_branch u_branch (
-    .a         (r_operand[2*br_slot]),
-    .b         (r_operand[2*br_slot+1]),
-    .rotate_a  (d_rotate_a[br_slot]),
-    .rotate_b  (d_rotate_b[br_slot]),
-    .high_a    (d_high_a[br_slot]),
-    .high_b    (d_high_b[br_slot]),
-    .condition (d_func[br_slot][11:9]),
-    .taken     (r_taken)
+    .a           (r_operand[2*br_slot]),
+    .b           (r_operand[2*br_slot+1]),
+    .imm         (d_imm[br_slot]),
+    .compare_imm (d_sb[br_slot] == SEL_IMM),
+    .low         (d_low_a[br_slot]),
+    .high        (d_high_a[br_slot]),
+    .condition   (d_func[br_slot][11:9]),
+    .taken       (r_taken)
   );
 
   // =========================================================================

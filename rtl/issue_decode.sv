@@ -171,7 +171,7 @@ module issue_decode
       rotate_a = pa - pb;
       low_a    = pb;
       high_a   = cap_insert;
-    end else if (is_cnt) begin
+    end else if (is_cnt | branch) begin
       low_a    = pa;
       high_a   = cap_a;
     end else if (is_mask & ~func[0]) begin

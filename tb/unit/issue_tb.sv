@@ -907,10 +907,19 @@ module issue_tb;
     int pb;
     int len;
     int imm;
+    int width;
     pa  = below(64);
     pb  = below(64);
     len = below(64);
     imm = below(65536);
+    // A branch compares both fields in place, with an immediate that fits
+    if (op == OP_BR) begin
+      pb    = pa;
+      width = ((len == 0) ? 64 : len) < 64 - pa ? ((len == 0) ? 64 : len) : 64 - pa;
+      if (width < 16) begin
+        imm = imm & ((1 << width) - 1);
+      end
+    end
     return slot(op, fin, rd, sa, sb, pa, pb, len, imm, func);
   endfunction
 
