@@ -708,7 +708,38 @@ every port is registered at its pin.
 13. Sizing
 ==========
 
-Section 13 is completed at the first synthesis.
+The plan estimated about 88,000 cells at 16 banks. The first synthesis of
+the whole RTL, with every register kept and every flop a scan candidate,
+gave the counts below (SS libraries, 833 ps, before layout repair).
+
+==========  ===========  =========  ======  =========================
+DIR_BANKS   Cells        Flops      Macros  Standard-cell area (um2)
+==========  ===========  =========  ======  =========================
+16          127,469      33,034     43      19,851
+12          109,774      29,362     35      17,301
+8           90,943       25,690     27      14,630
+==========  ===========  =========  ======  =========================
+
+A bank came to about 4,200 cells against the plan's 2,600, because it
+reads, checks and scrubs both ways of its set for every request and keeps
+two whole sets in its write buffer, and every ASAP7 flop brings an
+inverter. The context file, the read-return FIFO (48 parked replies) and
+the receive queues are register arrays of about 3,400, 4,100 and 2,900
+flops. Layout adds buffers and repair, about 10% on a design of this
+kind, so 8 banks give about 100,000 placed cells and 16 about 140,000.
+
+``DIR_BANKS`` is therefore set to 8, the value of the accepted range
+nearest the specification's 85,000 placed cells, and the block holds 27
+macros (16 directory ways, 2 microcode, 1 jump table, 8 line buffers).
+The corrected planned size is about 91,000 synthesized and 100,000
+placed cells. Sixteen banks would also exceed the 110,000 synthesized
+cells that the sign-off command fits on this machine in one level.
+
+With 8 banks each bank holds two slices, and a request reaches a bank at
+about one cycle in five at the sustained rate (a prefetch and one or two
+writes a request, spread over 8 banks), so the rate of one request every
+2 cycles does not rest on the bank count. The workload run measures it
+(section 14).
 
 14. Sustained workload
 ======================
