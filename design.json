@@ -2,7 +2,6 @@
   "top": "gaida_dnc",
   "files": [
     "rtl/dnc_pkg.sv",
-    "rtl/cg_icg.sv",
     "rtl/cg_reg.sv",
     "rtl/sync_2ff.sv",
     "rtl/sram_dir_way.sv",
@@ -60,6 +59,7 @@
   "bench": {
     "top": "gaida_dnc_tb",
     "files": [
+      "tb/gaida_dnc_tb_pkg.sv",
       "tb/gaida_dnc_tb.sv"
     ],
     "inc": [],
@@ -68,8 +68,14 @@
       "tests/cases"
     ],
     "seconds": 15,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload +mem_latency=80",
+      "+test=directed",
+      "+test=stress",
+      "+test=reset_core",
+      "+test=fabric"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,6 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        rst,
-  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -221,7 +220,6 @@ module ahb_slave (
     .WIDTH (33)
   ) u_addr (
     .clk     (hclk),
-    .scan_en (scan_en),
     .en      (load_addr),
     .d       ({ahb_hwrite, ahb_haddr}),
     .q       ({cx_write, cx_addr})
@@ -231,7 +229,6 @@ module ahb_slave (
     .WIDTH (32)
   ) u_wdata (
     .clk     (hclk),
-    .scan_en (scan_en),
     .en      (load_data),
     .d       (ahb_hwdata),
     .q       (cx_wdata)
@@ -241,7 +238,6 @@ module ahb_slave (
     .WIDTH (32)
   ) u_rdata (
     .clk     (hclk),
-    .scan_en (scan_en),
     .en      (load_rdata),
     .d       (cx_rdata),
     .q       (ahb_hrdata)

@@ -9,7 +9,6 @@ module cfg_bridge
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              scan_en,
   input  logic              core_ready,
 
   // Crossing from hclk
@@ -123,7 +122,6 @@ module cfg_bridge
     .WIDTH (50)
   ) u_access (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (take),
     .d       ({cx_write, cx_addr[16:0], cx_wdata}),
     .q       ({write_l, addr, wdata_l})
@@ -213,7 +211,6 @@ module cfg_bridge
       .WIDTH (32)
     ) u_stage (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (stage_write & (uc_word == 2'(k))),
       .d       (wdata_l),
       .q       (stage_q[k])
@@ -224,7 +221,6 @@ module cfg_bridge
     .WIDTH (32)
   ) u_dir_stage (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (dir_stage_write),
     .d       (wdata_l),
     .q       (dir_stage_q)
@@ -269,7 +265,6 @@ module cfg_bridge
     .WIDTH (64)
   ) u_dir_word (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (dir_word_load),
     .d       (dir_word_d),
     .q       (dir_word_q)
@@ -431,7 +426,6 @@ module cfg_bridge
     .WIDTH (32)
   ) u_rdata (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (finish),
     .d       (finish_data),
     .q       (cx_rdata)

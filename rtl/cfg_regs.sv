@@ -8,7 +8,6 @@ module cfg_regs #(
   input  logic                    clk,
   input  logic                    rst,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    scan_en,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Register port

@@ -11,7 +11,6 @@ module context_file
   // verilator lint_off UNUSEDSIGNAL
   input  logic                rst,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic                scan_en,
 
   // Fill at handler start
   input  logic                fill_valid,
@@ -59,7 +58,6 @@ module context_file
     for (genvar r = 0; r < NREG; r++) begin : g_reg
       logic [NPORT-1:0] hit;
       logic             enable;
-      logic             gclk;
       logic [63:0]      fill_value;
       logic [63:0]      next;
       logic [63:0]      value;
@@ -92,15 +90,10 @@ module context_file
         end
       end
 
-      cg_icg u_cg (
-        .clk     (clk),
-        .en      (enable),
-        .scan_en (scan_en),
-        .gclk    (gclk)
-      );
-
-      always_ff @(posedge gclk) begin
-        value <= next;
+      always_ff @(posedge clk) begin
+        if (enable) begin
+          value <= next;
+        end
       end
 
       assign regs[c][r] = value;
@@ -110,44 +103,26 @@ module context_file
     // Header and CX fields, written only at fill
     // -----------------------------------------------------------------------
 
-    logic         gclk_low;
-    logic         gclk_high;
-    logic         gclk_fields;
     logic [63:0]  header_low;
     logic [63:0]  header_high;
     logic [45:0]  fields_value;
 
-    cg_icg u_cg_low (
-      .clk     (clk),
-      .en      (fill_here),
-      .scan_en (scan_en),
-      .gclk    (gclk_low)
-    );
-
-    cg_icg u_cg_high (
-      .clk     (clk),
-      .en      (fill_here),
-      .scan_en (scan_en),
-      .gclk    (gclk_high)
-    );
-
-    cg_icg u_cg_fields (
-      .clk     (clk),
-      .en      (fill_here),
-      .scan_en (scan_en),
-      .gclk    (gclk_fields)
-    );
-
-    always_ff @(posedge gclk_low) begin
-      header_low <= fill_hdr[63:0];
+    always_ff @(posedge clk) begin
+      if (fill_here) begin
+        header_low <= fill_hdr[63:0];
+      end
     end
 
-    always_ff @(posedge gclk_high) begin
-      header_high <= fill_hdr[127:64];
+    always_ff @(posedge clk) begin
+      if (fill_here) begin
+        header_high <= fill_hdr[127:64];
+      end
     end
 
-    always_ff @(posedge gclk_fields) begin
-      fields_value <= {fill_buf_valid, fill_buf, fill_core, fill_smask};
+    always_ff @(posedge clk) begin
+      if (fill_here) begin
+        fields_value <= {fill_buf_valid, fill_buf, fill_core, fill_smask};
+      end
     end
 
     assign header[c] = {header_high, header_low};

@@ -10,7 +10,6 @@ module dir_bank
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              scan_en,
 
   // Request from the hub
   input  logic              req_valid,
@@ -102,7 +101,6 @@ module dir_bank
     .WIDTH (DREQ_W - REQ_LOW)
   ) u_in_req (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (req_valid),
     .d       (req_data[DREQ_W-1:REQ_LOW]),
     .q       (in_req)
@@ -198,7 +196,6 @@ module dir_bank
     .WIDTH ($bits(stage_t))
   ) u_s3 (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (in_valid),
     .d       (s2),
     .q       (s3)
@@ -279,7 +276,6 @@ module dir_bank
     .WIDTH ($bits(stage_t))
   ) u_s4 (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (s3_valid),
     .d       (s3),
     .q       (s4)
@@ -290,7 +286,6 @@ module dir_bank
       .WIDTH (72)
     ) u_w4 (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (s3_valid),
       .d       ({w3_syn[w], w3_word[w]}),
       .q       ({w4_syn[w], w4_word[w]})
@@ -484,7 +479,6 @@ module dir_bank
     .WIDTH (64)
   ) u_ret (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (s4_valid),
     .d       (ret_next),
     .q       (ret_data)
@@ -530,7 +524,6 @@ module dir_bank
       .WIDTH ($bits(wb_entry_t))
     ) u_entry (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      ((s4_valid & wb_free[k]) | (drain & upper_valid)),
       .d       (next_entry),
       .q       (wb_entry[k])
@@ -598,7 +591,7 @@ module dir_bank
   // Assertions
   // -------------------------------------------------------------------------
 
-  a_no_request_in_walk : assert property (@(posedge clk) disable iff (rst) !(walk && req_valid));
-  a_no_overflow        : assert property (@(posedge clk) disable iff (rst) !(insert && &wb_shifted));
+  a_no_request_in_walk : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(walk && req_valid));
+  a_no_overflow        : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(insert && &wb_shifted));
 
 endmodule

@@ -9,7 +9,6 @@ module dir_xbar
 ) (
   input  logic                        clk,
   input  logic                        rst,
-  input  logic                        scan_en,
 
   // Requesters: slot 0, slot 1, prefetch, configuration
   input  logic [3:0]                  dq_valid,
@@ -64,7 +63,6 @@ module dir_xbar
       .WIDTH (DREQ_W + NB)
     ) u_data (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (load[r]),
       .d       ({bank_next, dq_data[r*DREQ_W +: DREQ_W]}),
       .q       ({hub_bank[r], hub_data[r]})
@@ -231,7 +229,6 @@ module dir_xbar
       .WIDTH (64)
     ) u_ret (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (|select[r]),
       .d       (word),
       .q       (dr_data[r*64 +: 64])

@@ -9,7 +9,6 @@ module dispatch
 ) (
   input  logic                clk,
   input  logic                rst,
-  input  logic                scan_en,
   input  logic                core_ready,
   input  logic                stop,
   output logic                idle,
@@ -441,7 +440,6 @@ module dispatch
       .WIDTH (LINE_W)
     ) u_line (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (pf_take & (pf_wr == 1'(n))),
       .d       (slot_hdr[pf_sel][S_LINE +: LINE_W]),
       .q       (pf_line[n])
@@ -549,7 +547,6 @@ module dispatch
     .WIDTH (3 + 9 + HDR_W + 64 + 6 + 1)
   ) u_fill (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (fill_go),
     .d       ({fill_ctx_d, fill_pc_d, slot_hdr[fill_sel], fill_r0_d, slot_buf[fill_sel], slot_bufv[fill_sel]}),
     .q       ({fill_ctx, fill_pc, fill_hdr_q, fill_r0, fill_buf, fill_buf_valid})
@@ -604,7 +601,6 @@ module dispatch
       .WIDTH (HDR_W + 4)
     ) u_hdr (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (popped),
       .d       ({head_hdr[pop_response][127:KEEP], head_bank[pop_response]}),
       .q       ({slot_hdr[s], slot_bank[s]})

@@ -1,5 +1,4 @@
 rtl/dnc_pkg.sv
-rtl/cg_icg.sv
 rtl/cg_reg.sv
 rtl/sync_2ff.sv
 rtl/sram_dir_way.sv

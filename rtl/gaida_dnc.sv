@@ -56,14 +56,17 @@ module gaida_dnc
   output logic           ahb_hresp,
 
   // Scan
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic           scan_en,
   input  logic [15:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]    scan_out
 );
 
   localparam int NB = DIR_BANKS;
 
-  // Chains are stitched after placement
+  // Scan is added after synthesis: the flop swap, the chains by placement
+  // and the clock gates' test enables all take these ports.
   assign scan_out = 16'h0000;
 
   // -------------------------------------------------------------------------
@@ -275,7 +278,6 @@ module gaida_dnc
   mesh_rx u_mesh_rx (
     .clk                (clk),
     .rst                (rst_north),
-    .scan_en            (scan_en),
     .core_ready         (core_ready),
     .mesh_rx_hdr_valid  (mesh_rx_hdr_valid),
     .mesh_rx_hdr        (mesh_rx_hdr),
@@ -301,7 +303,6 @@ module gaida_dnc
   mesh_tx u_mesh_tx (
     .clk                (clk),
     .rst                (rst_north),
-    .scan_en            (scan_en),
     .mesh_tx_hdr_valid  (mesh_tx_hdr_valid),
     .mesh_tx_hdr        (mesh_tx_hdr),
     .mesh_tx_hdr_credit (mesh_tx_hdr_credit),
@@ -331,7 +332,6 @@ module gaida_dnc
   ) u_dispatch (
     .clk            (clk),
     .rst            (rst_north),
-    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .stop           (dispatch_stop),
     .idle           (dispatch_idle),
@@ -378,7 +378,6 @@ module gaida_dnc
   issue u_issue (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_pc        (fill_pc),
@@ -429,7 +428,6 @@ module gaida_dnc
   context_file u_ctx (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_hdr       (fill_hdr),
@@ -452,7 +450,6 @@ module gaida_dnc
   send u_send (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .node_id        (node_id),
     .op_msg_valid   (op_msg_valid),
     .op_mem_valid   (op_mem_valid),
@@ -493,7 +490,6 @@ module gaida_dnc
   ) u_xbar (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .dq_valid       (dq_valid),
     .dq_data        (dq_data),
     .dq_ready       (dq_ready),
@@ -518,7 +514,6 @@ module gaida_dnc
     ) u_bank (
       .clk         (clk),
       .rst         (rst_bank),
-      .scan_en     (scan_en),
       .req_valid   (bq_valid[b]),
       .req_data    (bq_data[b*DREQ_W +: DREQ_W]),
       .nearly_full (b_nearly_full[b]),
@@ -540,7 +535,6 @@ module gaida_dnc
   line_buffer u_lbuf (
     .clk             (clk),
     .rst             (rst_south),
-    .scan_en         (scan_en),
     .alloc_rx_valid  (alloc_rx_valid),
     .alloc_rx_ok     (alloc_rx_ok),
     .alloc_rx_buf    (alloc_rx_buf),
@@ -584,7 +578,6 @@ module gaida_dnc
   mc_if u_mc (
     .clk            (clk),
     .rst            (rst_south),
-    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .mc_cmd_valid   (mc_cmd_valid),
     .mc_cmd_ready   (mc_cmd_ready),
@@ -627,7 +620,6 @@ module gaida_dnc
   ahb_slave u_ahb (
     .hclk           (hclk),
     .rst            (rst_fabric),
-    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -658,7 +650,6 @@ module gaida_dnc
   ) u_bridge (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .cx_req         (cx_req),
     .cx_flush       (cx_flush),
@@ -700,7 +691,6 @@ module gaida_dnc
   ) u_cfg (
     .clk            (clk),
     .rst            (rst_centre),
-    .scan_en        (scan_en),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

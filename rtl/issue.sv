@@ -7,7 +7,6 @@ module issue
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                scan_en,
 
   // Context start and end
   input  logic                fill_valid,
@@ -429,7 +428,6 @@ module issue
     .WIDTH (128)
   ) u_r_bundle (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (fv),
     .d       (f_bundle),
     .q       (r_bundle)
@@ -644,7 +642,6 @@ module issue
       .WIDTH (84)
     ) u_operand (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (r_loads[o]),
       .d       ({take, take, take, take, r_operand[o]}),
       .q       ({x_take[o][3], x_take[o][2], x_take[o][1], x_take[o][0], x_operand[o]})
@@ -656,7 +653,6 @@ module issue
       .WIDTH (39)
     ) u_geometry (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (rv),
       .d       ({d_rotate_a[i], d_rotate_b[i], d_low_a[i], d_high_a[i], d_high_z[i], d_high_b[i]}),
       .q       ({x_rotate_a[i], x_rotate_b[i], x_low_a[i], x_high_a[i], x_high_z[i], x_high_b[i]})
@@ -666,7 +662,6 @@ module issue
       .WIDTH (39)
     ) u_control (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (rv),
       .d       ({d_select[i], d_writes[i], d_branch[i], d_dir_read[i], d_dir_write[i], d_send[i],
                  d_mem_read[i], d_mem_write[i], d_rd[i], d_func[i][12], d_func[i][8:0], d_imm[i][8:0]}),
@@ -679,7 +674,6 @@ module issue
     .WIDTH (39)
   ) u_x_cx (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (rv & |d_dir_write),
     .d       (cf_rd_cx[38:0]),
     .q       ({x_core, x_smask})
@@ -689,7 +683,6 @@ module issue
     .WIDTH (128)
   ) u_x_hdr (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (rv & |(d_send | d_mem_read | d_mem_write)),
     .d       (cf_rd_hdr),
     .q       (op_hdr)
@@ -811,7 +804,6 @@ module issue
       .WIDTH (64)
     ) u_result (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (xv & x_writes[i]),
       .d       (result[i]),
       .q       (w_data[i])
@@ -826,7 +818,6 @@ module issue
       .WIDTH (64)
     ) u_return (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (dr_valid[i]),
       .d       (dr_data[64*i +: 64]),
       .q       (q_data[i])
@@ -1078,29 +1069,29 @@ module issue
   // Bundle rules kept by the assembler, and interface checks
   // =========================================================================
 
-  a_one_branch: assert property (@(posedge clk) disable iff (rst)
+  a_one_branch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xv |-> !(x_branch_slot[0] && x_branch_slot[1]));
 
-  a_one_send: assert property (@(posedge clk) disable iff (rst)
+  a_one_send: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xv |-> !(x_send[0] && x_send[1]));
 
-  a_one_memory: assert property (@(posedge clk) disable iff (rst)
+  a_one_memory: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xv |-> !((x_mem_read[0] || x_mem_write[0]) && (x_mem_read[1] || x_mem_write[1])));
 
-  a_distinct_targets: assert property (@(posedge clk) disable iff (rst)
+  a_distinct_targets: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     xv && (x_writes[0] || x_dir_read[0]) && (x_writes[1] || x_dir_read[1]) |-> x_rd[0] != x_rd[1]);
 
-  a_fix_alone: assert property (@(posedge clk) disable iff (rst)
+  a_fix_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fix_valid |-> !(fv && fc == fix_ctx) && !(rv && rc == fix_ctx));
 
-  a_fill_idle: assert property (@(posedge clk) disable iff (rst)
+  a_fill_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid |-> !run[fill_ctx] && !ending[fill_ctx]);
 
   for (genvar s = 0; s < NSLOT; s++) begin : g_check
-    a_grant_waits: assert property (@(posedge clk) disable iff (rst)
+    a_grant_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       dq_grant[s] |-> wait_valid[s]);
 
-    a_return_due: assert property (@(posedge clk) disable iff (rst)
+    a_return_due: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       dr_valid[s] == ret_valid[s][DEPTH-1]);
   end
 

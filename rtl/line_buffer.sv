@@ -5,7 +5,6 @@
 module line_buffer (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   // Allocation
   input  logic         alloc_rx_valid,
@@ -294,7 +293,6 @@ module line_buffer (
     .WIDTH (BUFFERS)
   ) u_rx_mask (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (rx_need | rst),
     .d       (low_mask & {BUFFERS{~rst}}),
     .q       (rx_mask_q)
@@ -304,7 +302,6 @@ module line_buffer (
     .WIDTH (BUFFERS)
   ) u_rq_mask (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (rq_need | rst),
     .d       (high_mask & {BUFFERS{~rst}}),
     .q       (rq_mask_q)

@@ -7,7 +7,6 @@ module mc_if
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         core_ready,
 
   // Memory controller
@@ -90,7 +89,6 @@ module mc_if
     .WIDTH (34 + 10 + PARK_W)
   ) u_in (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (push_valid),
     .d       ({push_write, push_line, push_buf, push_reply, push_hdr[127:H_ACK]}),
     .q       ({in_write_q, in_line_q, in_buf_q, in_reply_q, in_src_q, in_park_q})
@@ -116,7 +114,6 @@ module mc_if
       .WIDTH (27)
     ) u_entry (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (in_valid_q & (cq_tail_q == 3'(n))),
       .d       ({in_write_q, in_line_q}),
       .q       ({cq_write[n], cq_line[n]})
@@ -153,7 +150,6 @@ module mc_if
     .WIDTH (28)
   ) u_cmd_out (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (cq_pop),
     .d       ({cq_write[cq_head_q] ? MC_WRITE : MC_READ, cq_line[cq_head_q]}),
     .q       ({cmd_op_q, cmd_line_q})
@@ -199,7 +195,6 @@ module mc_if
       .WIDTH (PARK_W)
     ) u_hdr (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (load),
       .d       (in_park_q),
       .q       (rrf_hdr[n])
@@ -336,7 +331,6 @@ module mc_if
     .WIDTH (PARK_W)
   ) u_park (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (rel),
     .d       (rel_hdr),
     .q       (park_hdr_q)
@@ -462,7 +456,6 @@ module mc_if
     .WIDTH (256)
   ) u_wr_out (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (out_load),
     .d       (skid_valid_q ? skid_q : rd_data),
     .q       (mc_wr_data)
@@ -472,7 +465,6 @@ module mc_if
     .WIDTH (256)
   ) u_skid (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (skid_load),
     .d       (rd_data),
     .q       (skid_q)

@@ -7,7 +7,6 @@ module mesh_rx
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         core_ready,
 
   // Mesh stop
@@ -117,7 +116,6 @@ module mesh_rx
       .WIDTH (128)
     ) u_hdr (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (load),
       .d       (hdr_in_q),
       .q       (q_hdr[e])
@@ -218,7 +216,6 @@ module mesh_rx
       .WIDTH (128)
     ) u_head_hdr (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (rxq_pop[k] | (push & (q_count[k] == 3'd0))),
       .d       (take_arriving ? hdr_in_q : second_hdr),
       .q       (rxq_hdr[128*k +: 128])
@@ -307,7 +304,6 @@ module mesh_rx
       .WIDTH (FLIT_W)
     ) u_flit (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (dat_in_valid_q & (dq_tail_q == 1'(n))),
       .d       ({tag_entry, tag_half_q, dat_in_q}),
       .q       (dq_flit[n])
@@ -340,7 +336,6 @@ module mesh_rx
       .WIDTH (FLIT_W)
     ) u_flit (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (move & (pq_tail_q == 1'(n))),
       .d       (dq_flit[dq_head_q]),
       .q       (pq_flit[n])

@@ -7,7 +7,6 @@ module mesh_tx
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   // Mesh stop
   output logic         mesh_tx_hdr_valid,
@@ -91,7 +90,6 @@ module mesh_tx
     .WIDTH (135)
   ) u_in (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (push_valid),
     .d       ({push_hdr, push_data, push_buf}),
     .q       ({in_hdr_q, in_data_q, in_buf_q})
@@ -138,7 +136,6 @@ module mesh_tx
       .WIDTH (128)
     ) u_hdr (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (park_here | push_here),
       .d       (hdr_d),
       .q       (q_hdr[e])
@@ -293,7 +290,6 @@ module mesh_tx
     .WIDTH (128)
   ) u_hdr_out (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (|sent_q),
     .d       (sent_hdr),
     .q       (mesh_tx_hdr)
@@ -432,7 +428,6 @@ module mesh_tx
     .WIDTH (256)
   ) u_dat_out (
     .clk     (clk),
-    .scan_en (scan_en),
     .en      (capture_q),
     .d       (rd_data),
     .q       (mesh_tx_dat)

@@ -18,20 +18,32 @@ module rst_tree #(
   output logic                 core_ready
 );
 
-  logic rst_pin_q;
-  logic hrst_pin_q;
+  logic run_pin_q;
+  logic run_north_q;
+  logic run_centre_q;
+  logic run_bank_q;
+  logic run_south_q;
+  logic hrun_pin_q;
+  logic hrun_fabric_q;
 
-  // The tree registers carry the reset itself, so they have none. Each
-  // region register is placed in its own region and drives only its units.
+  // The tree registers carry the reset itself, so they have none. They hold
+  // the released level, so a register file that starts at zero starts in
+  // reset. Each region register is placed in its own region and drives only
+  // its units.
 
   // Channel domain
   always_ff @(posedge clk) begin
-    rst_pin_q  <= ~rst_n;
-    rst_north  <= rst_pin_q;
-    rst_centre <= rst_pin_q;
-    rst_bank   <= rst_pin_q;
-    rst_south  <= rst_pin_q;
+    run_pin_q    <= rst_n;
+    run_north_q  <= run_pin_q;
+    run_centre_q <= run_pin_q;
+    run_bank_q   <= run_pin_q;
+    run_south_q  <= run_pin_q;
   end
+
+  assign rst_north  = ~run_north_q;
+  assign rst_centre = ~run_centre_q;
+  assign rst_bank   = ~run_bank_q;
+  assign rst_south  = ~run_south_q;
 
   // Core ready after the walk
   always_ff @(posedge clk) begin
@@ -44,8 +56,10 @@ module rst_tree #(
 
   // Fabric domain
   always_ff @(posedge hclk) begin
-    hrst_pin_q <= ~hresetn;
-    rst_fabric <= hrst_pin_q;
+    hrun_pin_q    <= hresetn;
+    hrun_fabric_q <= hrun_pin_q;
   end
+
+  assign rst_fabric = ~hrun_fabric_q;
 
 endmodule

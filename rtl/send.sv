@@ -7,7 +7,6 @@ module send
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic [9:0]   node_id,
 
   // Handler operations
@@ -196,7 +195,6 @@ module send
         .WIDTH ($bits(op_t) + 6)
       ) u_entry (
         .clk     (clk),
-        .scan_en (scan_en),
         .en      (push & (wr == 1'(e))),
         .d       ({op_msg, op_buf}),
         .q       ({entry[e], entry_buf[e]})
@@ -272,7 +270,6 @@ module send
       .WIDTH ($bits(op_t) + 7)
     ) u_entry (
       .clk     (clk),
-      .scan_en (scan_en),
       .en      (load),
       .d       ({op_mem_write, op_mem, op_buf}),
       .q       ({mem_write[e], mem_entry[e], mem_buf[e]})

@@ -8,7 +8,7 @@ DIR_BUILD := $(BUILD)/dir
 # Files
 # ---------------------------------------------------------------------------
 
-DIR_BASE := rtl/dnc_pkg.sv rtl/cg_icg.sv rtl/cg_reg.sv tb/cells/icg_model.sv
+DIR_BASE := rtl/dnc_pkg.sv rtl/cg_reg.sv
 DIR_CODE := rtl/secded_pkg.sv rtl/secded_enc.sv rtl/secded_dec.sv
 DIR_BANK := rtl/sram_dir_way.sv tb/macros/fakeram_256x64.sv rtl/dir_bank.sv
 DIR_RTL  := $(DIR_BASE) $(DIR_CODE) $(DIR_BANK) rtl/dir_xbar.sv

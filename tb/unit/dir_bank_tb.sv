@@ -31,7 +31,6 @@ module dir_bank_tb;
   ) dut (
     .clk         (clk),
     .rst         (rst),
-    .scan_en     (1'b0),
     .req_valid   (req_valid),
     .req_data    (req_data),
     .nearly_full (nearly_full),

@@ -32,7 +32,6 @@ module dir_xbar_tb;
   ) dut (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (1'b0),
     .dq_valid      (dq_valid),
     .dq_data       (dq_data),
     .dq_ready      (dq_ready),
@@ -53,7 +52,6 @@ module dir_xbar_tb;
     ) u_bank (
       .clk         (clk),
       .rst         (rst),
-      .scan_en     (1'b0),
       .req_valid   (bq_valid[b]),
       .req_data    (bq_data[b*DREQ_W +: DREQ_W]),
       .nearly_full (b_nearly_full[b]),

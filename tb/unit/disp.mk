@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 DISP_BUILD  := $(BUILD)/disp
-DISP_COMMON := rtl/dnc_pkg.sv rtl/cg_icg.sv rtl/cg_reg.sv tb/cells/icg_model.sv
+DISP_COMMON := rtl/dnc_pkg.sv rtl/cg_reg.sv
 
 DISP_DISPATCH_FILES := $(DISP_COMMON) rtl/sram_jump.sv rtl/dispatch.sv tb/macros/fakeram7_256x32.sv \
                        tb/unit/disp_dispatch_bench.sv tb/unit/disp_dispatch_tb.sv

@@ -62,7 +62,6 @@ module disp_dispatch_bench
   ) u_dut (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (1'b0),
     .core_ready     (core_ready),
     .stop           (stop),
     .idle           (idle),

@@ -49,7 +49,6 @@ module disp_send_tb;
   send u_dut (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (1'b0),
     .node_id         (node_id),
     .op_msg_valid    (op_msg_valid),
     .op_mem_valid    (op_mem_valid),

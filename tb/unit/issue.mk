@@ -8,7 +8,7 @@ ISSUE_BUILD := $(BUILD)/issue
 # Files
 # ---------------------------------------------------------------------------
 
-ISSUE_BASE  := rtl/dnc_pkg.sv rtl/cg_icg.sv rtl/cg_reg.sv tb/cells/icg_model.sv
+ISSUE_BASE  := rtl/dnc_pkg.sv rtl/cg_reg.sv
 ISSUE_STORE := tb/macros/fakeram_256x128.sv rtl/sram_ucode.sv
 ISSUE_UNIT  := rtl/issue_field.sv rtl/issue_decode.sv rtl/issue_slot.sv \
                rtl/issue_branch.sv rtl/issue.sv

@@ -50,7 +50,6 @@ module issue_ctx_tb;
   context_file u_ctx (
     .clk            (clk),
     .rst            (1'b0),
-    .scan_en        (1'b0),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_hdr       (fill_hdr),

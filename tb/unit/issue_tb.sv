@@ -121,7 +121,6 @@ module issue_tb;
   issue u_issue (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (1'b0),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_pc        (fill_pc),
@@ -172,7 +171,6 @@ module issue_tb;
   context_file u_ctx (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (1'b0),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_hdr       (fill_hdr),

@@ -8,7 +8,7 @@ PERIPH_BUILD := $(BUILD)/periph
 # Files
 # ---------------------------------------------------------------------------
 
-PERIPH_BASE  := rtl/dnc_pkg.sv rtl/cg_icg.sv rtl/cg_reg.sv rtl/sync_2ff.sv tb/cells/icg_model.sv
+PERIPH_BASE  := rtl/dnc_pkg.sv rtl/cg_reg.sv rtl/sync_2ff.sv
 PERIPH_LBUF  := rtl/sram_lbuf.sv tb/macros/fakeregfile_64x64.sv rtl/line_buffer.sv
 PERIPH_CODE  := rtl/secded_pkg.sv rtl/secded_enc.sv rtl/secded_dec.sv
 PERIPH_CROSS := rtl/rst_tree.sv rtl/ahb_slave.sv rtl/cfg_bridge.sv rtl/cfg_regs.sv

@@ -74,7 +74,6 @@ module periph_cfg_tb;
   ahb_slave u_ahb (
     .hclk          (hclk),
     .rst           (rst_fabric),
-    .scan_en       (1'b0),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
     .ahb_htrans    (htrans),
@@ -130,7 +129,6 @@ module periph_cfg_tb;
   ) u_bridge (
     .clk          (clk),
     .rst          (rst_centre),
-    .scan_en      (1'b0),
     .core_ready   (core_ready),
     .cx_req       (cx_req),
     .cx_flush     (cx_flush),
@@ -188,7 +186,6 @@ module periph_cfg_tb;
   ) u_cfg (
     .clk           (clk),
     .rst           (rst_centre),
-    .scan_en       (1'b0),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -53,7 +53,6 @@ module periph_line_buffer_tb;
   line_buffer dut (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (1'b0),
     .alloc_rx_valid  (alloc_rx_valid),
     .alloc_rx_ok     (alloc_rx_ok),
     .alloc_rx_buf    (alloc_rx_buf),

@@ -75,7 +75,6 @@ module periph_mc_if_tb;
   mc_if dut (
     .clk          (clk),
     .rst          (rst),
-    .scan_en      (1'b0),
     .core_ready   (core_ready),
     .mc_cmd_valid (mc_cmd_valid),
     .mc_cmd_ready (mc_cmd_ready),
@@ -117,7 +116,6 @@ module periph_mc_if_tb;
   line_buffer u_lbuf (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (1'b0),
     .alloc_rx_valid  (1'b0),
     .alloc_rx_ok     (rx_ok),
     .alloc_rx_buf    (rx_buf),

@@ -55,7 +55,6 @@ module periph_mesh_rx_tb;
   mesh_rx dut (
     .clk                (clk),
     .rst                (rst),
-    .scan_en            (1'b0),
     .core_ready         (core_ready),
     .mesh_rx_hdr_valid  (mesh_rx_hdr_valid),
     .mesh_rx_hdr        (mesh_rx_hdr),
@@ -87,7 +86,6 @@ module periph_mesh_rx_tb;
   line_buffer u_lbuf (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (1'b0),
     .alloc_rx_valid  (alloc_valid),
     .alloc_rx_ok     (alloc_ok),
     .alloc_rx_buf    (alloc_buf),

@@ -65,7 +65,6 @@ module periph_mesh_tx_tb;
   mesh_tx dut (
     .clk                (clk),
     .rst                (rst_north),
-    .scan_en            (1'b0),
     .mesh_tx_hdr_valid  (mesh_tx_hdr_valid),
     .mesh_tx_hdr        (mesh_tx_hdr),
     .mesh_tx_hdr_credit (mesh_tx_hdr_credit),
