@@ -8,7 +8,7 @@ SIM_OPTS := --threads 1
 
 # RTL lint of the whole top at one size
 lint:
-	$(LINT) -GDIR_BANKS=$(DIR_BANKS) --top-module gaida_dnc $(RTL_FILES) $(MODEL_FILES) tb/cells/icg_model.sv
+	$(LINT) -GDIR_BANKS=$(DIR_BANKS) --top-module gaida_dnc $(RTL_FILES) $(MODEL_FILES)
 
 # $(call sim_bench,TOP,FILES,LOG): compile and run one unit bench
 sim_bench = $(SIM) $(SIM_OPTS) --top $(1) $(2) > $(3) 2>&1
