@@ -145,6 +145,7 @@ module dispatch
   logic [7:0]       slot_drop  [SLOTS];
   logic [5:0]       slot_buf   [SLOTS];
   logic [SLOTS-1:0] slot_bufv;
+  logic [SLOTS-1:0] slot_held;
 
   // Decide stage, the cycle after the jump-table read
   logic             d_valid;
@@ -168,10 +169,12 @@ module dispatch
   // Same-set hold
   // -------------------------------------------------------------------------
 
-  logic [127:0] head_hdr  [2];
-  logic [3:0]   head_bank [2];
-  logic [7:0]   head_set  [2];
-  logic [1:0]   held;
+  logic [127:0]     head_hdr        [2];
+  logic [3:0]       head_bank       [2];
+  logic [7:0]       head_set        [2];
+  logic [SLOTS-1:0] head_slot_match [2];
+  logic [7:0]       head_ctx_match  [2];
+  logic [1:0]       head_fill_match;
 
   logic [3:0]   fill_bank;
   logic [3:0]   ctx_bank  [8];
@@ -205,7 +208,9 @@ module dispatch
     // context file shows it on ctx_lines.
     assign fill_match = fill_valid & (fill_bank == head_bank[k]) & (fill_hdr[H_LINE + 4 +: 8] == head_set[k]);
 
-    assign held[k] = |slot_match | |ctx_match | fill_match;
+    assign head_slot_match[k] = slot_match;
+    assign head_ctx_match[k]  = ctx_match;
+    assign head_fill_match[k] = fill_match;
   end
 
   // -------------------------------------------------------------------------
@@ -235,8 +240,10 @@ module dispatch
 
   assign start = core_ready & ~stop & ~cfg_go & d_free;
 
-  assign can_response = rxq_valid[1] & ~held[1] & slot_one & start;
-  assign can_request  = rxq_valid[0] & ~held[0] & slot_two & spare_ok & start;
+  // A message that shares a bank and set with an older one is still taken
+  // into a slot, so it holds no queue head, and waits there (slot hold)
+  assign can_response = rxq_valid[1] & slot_one & start;
+  assign can_request  = rxq_valid[0] & slot_two & spare_ok & start;
 
   // Responses first
   assign pop_response = can_response;
@@ -412,7 +419,7 @@ module dispatch
   assign ctx_two   = two_or_more(ctx_free);
   assign startable = (slot_class & {SLOTS{ctx_one}}) | (~slot_class & {SLOTS{ctx_two}});
 
-  assign pf_request = slot_need & startable;
+  assign pf_request = slot_need & startable & ~slot_held;
   assign pf_sel     = rotate_pick(pf_request, pf_pointer);
   assign pf_take    = (|pf_request) & (pf_count != 2'd2);
   assign pf_out     = pf_valid & pf_ready;
@@ -515,7 +522,7 @@ module dispatch
   assign replay     = pf_ret_valid & (~startable[ret_slot] | (ret_marked & d_drop));
 
   // Slots without a prefetch start in cycles with no result
-  assign ready_request = slot_ready & startable;
+  assign ready_request = slot_ready & startable & ~slot_held;
   assign ready_sel     = rotate_pick(ready_request, ready_pointer);
   assign ready_start   = ~pf_ret_valid & (|ready_request);
 
@@ -617,6 +624,79 @@ module dispatch
         slot_bufv[s] <= d_has_buf | d_take;
       end
     end
+  end
+
+  // -------------------------------------------------------------------------
+  // Slot hold
+  // -------------------------------------------------------------------------
+
+  // A slot reads the directory only when no context of its bank and set
+  // runs, no other slot of its set has a read in flight, and every older
+  // slot of its set has gone. A wait for a slot becomes a wait for its
+  // context when that slot starts, so the hold lasts until the context has
+  // ended and its last write has been granted. A response does not wait
+  // for an older request that has not read yet, because that request may
+  // wait for a context that only a response can free.
+  logic [SLOTS-1:0] leaving;
+  logic [SLOTS-1:0] same      [SLOTS];
+  logic [SLOTS-1:0] wait_slot [SLOTS];
+  logic [7:0]       wait_ctx  [SLOTS];
+  logic [SLOTS-1:0] slot_active;
+  logic [7:0]       fill_onehot;
+  logic [7:0]       start_onehot;
+  logic [SLOTS-1:0] arriving;
+
+  assign fill_onehot  = 8'd1 << fill_ctx;
+  assign start_onehot = 8'd1 << fill_ctx_d;
+
+  always_comb begin
+    leaving = '0;
+    if (fill_go) begin
+      leaving[fill_sel] = 1'b1;
+    end
+    if (d_drop) begin
+      leaving[d_slot] = 1'b1;
+    end
+    if (ret_drop) begin
+      leaving[ret_slot] = 1'b1;
+    end
+  end
+
+  assign arriving = pop_any ? (SLOTS'(1) << new_slot) : '0;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_hold
+    logic [SLOTS-1:0] match;
+
+    assign match = head_slot_match[pop_response] & ~leaving;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        same[s]        <= '0;
+        wait_slot[s]   <= '0;
+        wait_ctx[s]    <= '0;
+        slot_active[s] <= 1'b0;
+      end else begin
+        if (arriving[s]) begin
+          same[s]      <= match;
+          wait_slot[s] <= match & (pop_response ? slot_class : '1);
+          wait_ctx[s]  <= (head_ctx_match[pop_response] & ~ctx_done) |
+                          ({8{head_fill_match[pop_response]}} & fill_onehot) |
+                          ({8{fill_go & head_slot_match[pop_response][fill_sel]}} & start_onehot);
+        end else begin
+          same[s]      <= (same[s] & ~leaving) | ({SLOTS{match[s]}} & arriving);
+          wait_slot[s] <= wait_slot[s] & ~leaving;
+          wait_ctx[s]  <= (wait_ctx[s] & ~ctx_done) |
+                          ({8{fill_go & same[s][fill_sel]}} & start_onehot);
+        end
+        if (leaving[s] | (replay & (ret_slot == 3'(s)))) begin
+          slot_active[s] <= 1'b0;
+        end else if (pf_take & (pf_sel == 3'(s))) begin
+          slot_active[s] <= 1'b1;
+        end
+      end
+    end
+
+    assign slot_held[s] = (|wait_slot[s]) | (|wait_ctx[s]) | (|(same[s] & slot_active));
   end
 
   // -------------------------------------------------------------------------

@@ -538,15 +538,31 @@ module disp_dispatch_bench
     push(MT_INV_ACK, response, result_word(1, ST_B, 0, 0, 1), 0, 0);
     wait_cycles(30);
     if (!fill_cycle.exists(first)) fail("first of a set did not start");
-    if (pop_cycle.exists(second)) fail("second request to a set was popped while the first ran");
-    if (pop_cycle.exists(response)) fail("a response to a running set was popped");
+    // Both are taken into slots, so no queue head is held, but neither
+    // starts while the first runs
+    if (!pop_cycle.exists(second)) fail("second request to a set held its queue head");
+    if (fill_cycle.exists(second)) fail("second request to a set started while the first ran");
+    if (fill_cycle.exists(response)) fail("a response to a running set started");
     if (!fill_cycle.exists(other)) fail("a response to another set waited behind a held request");
     release_context(fill_ctx_of[first]);
     wait_cycles(40);
-    if (!pop_cycle.exists(response) || pop_cycle[response] <= done_cycle[fill_ctx_of[first]]) fail("held response did not go after the end");
-    release_context(fill_ctx_of[response]);
+    // After the end exactly one of them runs: a response does not wait for
+    // an older request that has not read, but no two run on one set
+    if (fill_cycle.exists(second) == fill_cycle.exists(response)) fail("not exactly one of a set started after the end");
+    if (fill_cycle.exists(second)) begin
+      if (fill_cycle[second] <= done_cycle[fill_ctx_of[first]]) fail("held request started before the end");
+      release_context(fill_ctx_of[second]);
+      wait_cycles(40);
+      if (!fill_cycle.exists(response) || fill_cycle[response] <= done_cycle[fill_ctx_of[second]]) fail("held response did not start after the request ended");
+      release_context(fill_ctx_of[response]);
+    end else if (fill_cycle.exists(response)) begin
+      if (fill_cycle[response] <= done_cycle[fill_ctx_of[first]]) fail("held response started before the end");
+      release_context(fill_ctx_of[response]);
+      wait_cycles(40);
+      if (!fill_cycle.exists(second) || fill_cycle[second] <= done_cycle[fill_ctx_of[response]]) fail("held request did not start after the response ended");
+      release_context(fill_ctx_of[second]);
+    end
     wait_cycles(40);
-    if (!pop_cycle.exists(second) || pop_cycle[second] <= done_cycle[fill_ctx_of[response]]) fail("held request did not go after the end");
     for (int i = 0; i < 8; i++) begin
       if (ctx_running[i] && ctx_timer[i] == 0) release_context(3'(i));
     end
