@@ -60,7 +60,7 @@ mesh_tx_dat           out   256    data flit
 mesh_tx_dat_credit    in    1      one pulse per freed data entry at the mesh stop
 ====================  ====  =====  ===========================================
 
-The node gives the mesh stop four header credits of each class and four
+The node gives the mesh stop eight header credits of each class and four
 data credits. It sends them after reset as one pulse a cycle on each wire,
 starting in the cycle after the initial walk ends. In the other direction
 the mesh stop must give the node at least four header credits of each

@@ -245,9 +245,13 @@ limit of 2.
 4.4 Flow control inside the node
 --------------------------------
 
-The node always sinks class-1 headers. Its receive queues hold four
-headers of each class, so at most four credits of a class are
-outstanding. One of the eight contexts is kept for responses, so a
+The node always sinks class-1 headers. Its receive queues hold eight
+headers of each class, so at most eight credits of a class are
+outstanding. Eight cover the credit loop through the mesh stop, about
+eight cycles, at one request every two cycles; with four the workload
+measured one request every 2.05 cycles. A receive credit that falls due
+while initial credits are still owed waits in a per-wire count, so no two
+credits merge into one pulse. One of the eight contexts is kept for responses, so a
 request never holds the last context.
 
 Dispatch takes headers from the queues into eight message slots, at most

@@ -37,8 +37,14 @@ module mesh_rx
   input  logic         wr_ready
 );
 
-  localparam int          DEPTH        = 4;
-  localparam logic [2:0]  INIT_CREDITS = 3'd4;
+  // Eight headers of each class cover the receive credit loop, about
+  // eight cycles through a mesh stop, at one request every two cycles
+  localparam int          DEPTH        = 8;
+  localparam int          QW           = $clog2(DEPTH);
+  localparam int          EW           = QW + 1;
+  localparam int          ENTRIES      = 2 * DEPTH;
+  localparam logic [3:0]  HDR_CREDITS  = 4'(DEPTH);
+  localparam logic [3:0]  DAT_CREDITS  = 4'd4;
 
   // -------------------------------------------------------------------------
   // Pin registers
@@ -68,20 +74,20 @@ module mesh_rx
   // Class queues
   // -------------------------------------------------------------------------
 
-  // Entry e = 4 x class + slot. A carrier entry gets its buffer number
+  // Entry e = DEPTH x class + slot. A carrier entry gets its buffer number
   // when its first flit reaches the line buffer port, and is full once
   // its second flit is written. The head of each class is copied into
   // registers, so dispatch gets every head field from a flop.
 
   logic         hdr_class;
   logic         hdr_carrier;
-  logic [2:0]   push_entry;
-  logic [1:0]   q_tail  [2];
-  logic [2:0]   q_count [2];
-  logic [127:0] q_hdr   [8];
-  logic [7:0]   q_carrier;
-  logic [7:0]   q_full;
-  logic [5:0]   q_buf   [8];
+  logic [EW-1:0]      push_entry;
+  logic [QW-1:0]      q_tail  [2];
+  logic [QW:0]        q_count [2];
+  logic [127:0]       q_hdr   [ENTRIES];
+  logic [ENTRIES-1:0] q_carrier;
+  logic [ENTRIES-1:0] q_full;
+  logic [5:0]         q_buf   [ENTRIES];
 
   assign hdr_class   = hdr_in_q[H_TYPE + T_CLASS];
   assign hdr_carrier = hdr_in_q[H_TYPE + T_DATA];
@@ -92,25 +98,25 @@ module mesh_rx
   logic       take;
   logic       drain;
   logic       drain_last;
-  logic [2:0] pq_entry_head;
+  logic [EW-1:0] pq_entry_head;
   logic       given_q;
   logic [5:0] given_buf_q;
   logic       filled_q;
   logic       written_q;
-  logic [2:0] event_entry_q;
-  logic [7:0] carrier_d;
-  logic [7:0] full_d;
-  logic [5:0] buf_d [8];
+  logic [EW-1:0]      event_entry_q;
+  logic [ENTRIES-1:0] carrier_d;
+  logic [ENTRIES-1:0] full_d;
+  logic [5:0]         buf_d [ENTRIES];
 
-  for (genvar e = 0; e < 8; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic load;
 
-    assign load = hdr_in_valid_q & (push_entry == 3'(e));
+    assign load = hdr_in_valid_q & (push_entry == EW'(e));
 
     // Next state, which the head copies also take
     assign carrier_d[e] = load ? hdr_carrier : q_carrier[e];
-    assign full_d[e]    = ~load & (q_full[e] | (filled_q & (event_entry_q == 3'(e))));
-    assign buf_d[e]     = (given_q & (event_entry_q == 3'(e))) ? given_buf_q : q_buf[e];
+    assign full_d[e]    = ~load & (q_full[e] | (filled_q & (event_entry_q == EW'(e))));
+    assign buf_d[e]     = (given_q & (event_entry_q == EW'(e))) ? given_buf_q : q_buf[e];
 
     cg_reg #(
       .WIDTH (128)
@@ -136,12 +142,12 @@ module mesh_rx
 
   for (genvar k = 0; k < 2; k++) begin : g_class
     logic         push;
-    logic [3:0]   head_q;
-    logic [3:0]   second;
-    logic [2:0]   head_entry;
-    logic [2:0]   count_d;
-    logic [2:0]   stay_count;
-    logic [2:0]   pop_count;
+    logic [DEPTH-1:0] head_q;
+    logic [DEPTH-1:0] second;
+    logic [EW-1:0]    head_entry;
+    logic [QW:0]      count_d;
+    logic [QW:0]      stay_count;
+    logic [QW:0]      pop_count;
     logic         head_carrier_q;
     logic         head_full_q;
     logic [5:0]   head_buf_q;
@@ -154,9 +160,9 @@ module mesh_rx
     // decode. Both possible heads are formed first, because rxq_pop comes
     // late, and the pop only picks between them.
     assign push       = hdr_in_valid_q & (hdr_class == 1'(k));
-    assign second     = {head_q[2:0], head_q[3]};
-    assign stay_count = q_count[k] + 3'(push);
-    assign pop_count  = q_count[k] + 3'(push) - 3'd1;
+    assign second     = {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+    assign stay_count = q_count[k] + (QW+1)'(push);
+    assign pop_count  = q_count[k] + (QW+1)'(push) - (QW+1)'(1);
     assign count_d    = rxq_pop[k] ? pop_count : stay_count;
 
     always_comb begin
@@ -168,21 +174,21 @@ module mesh_rx
       buf_at[0]     = '0;
       buf_at[1]     = '0;
       second_hdr    = '0;
-      for (int n = 0; n < 4; n++) begin
-        head_entry    = head_entry    | ({3{head_q[n]}} & 3'(4 * k + n));
-        carrier_at[0] = carrier_at[0] | (head_q[n] & carrier_d[4*k+n]);
-        carrier_at[1] = carrier_at[1] | (second[n] & carrier_d[4*k+n]);
-        full_at[0]    = full_at[0]    | (head_q[n] & full_d[4*k+n]);
-        full_at[1]    = full_at[1]    | (second[n] & full_d[4*k+n]);
-        buf_at[0]     = buf_at[0]     | ({6{head_q[n]}} & buf_d[4*k+n]);
-        buf_at[1]     = buf_at[1]     | ({6{second[n]}} & buf_d[4*k+n]);
-        second_hdr    = second_hdr    | ({128{second[n]}} & q_hdr[4*k+n]);
+      for (int n = 0; n < DEPTH; n++) begin
+        head_entry    = head_entry    | ({EW{head_q[n]}} & EW'(DEPTH * k + n));
+        carrier_at[0] = carrier_at[0] | (head_q[n] & carrier_d[DEPTH*k+n]);
+        carrier_at[1] = carrier_at[1] | (second[n] & carrier_d[DEPTH*k+n]);
+        full_at[0]    = full_at[0]    | (head_q[n] & full_d[DEPTH*k+n]);
+        full_at[1]    = full_at[1]    | (second[n] & full_d[DEPTH*k+n]);
+        buf_at[0]     = buf_at[0]     | ({6{head_q[n]}} & buf_d[DEPTH*k+n]);
+        buf_at[1]     = buf_at[1]     | ({6{second[n]}} & buf_d[DEPTH*k+n]);
+        second_hdr    = second_hdr    | ({128{second[n]}} & q_hdr[DEPTH*k+n]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        head_q         <= 4'd1;
+        head_q         <= DEPTH'(1);
         q_tail[k]      <= '0;
         q_count[k]     <= '0;
         head_carrier_q <= 1'b0;
@@ -191,7 +197,7 @@ module mesh_rx
         rxq_valid[k]   <= 1'b0;
       end else begin
         if (push) begin
-          q_tail[k] <= q_tail[k] + 2'd1;
+          q_tail[k] <= q_tail[k] + QW'(1);
         end
         if (rxq_pop[k]) begin
           head_q <= second;
@@ -200,8 +206,8 @@ module mesh_rx
         head_carrier_q <= rxq_pop[k] ? carrier_at[1] : carrier_at[0];
         head_full_q    <= rxq_pop[k] ? full_at[1] : full_at[0];
         head_buf_q     <= rxq_pop[k] ? buf_at[1] : buf_at[0];
-        rxq_valid[k]   <= rxq_pop[k] ? (pop_count != 3'd0) & (~carrier_at[1] | full_at[1]) :
-                                       (stay_count != 3'd0) & (~carrier_at[0] | full_at[0]);
+        rxq_valid[k]   <= rxq_pop[k] ? (pop_count != '0) & (~carrier_at[1] | full_at[1]) :
+                                       (stay_count != '0) & (~carrier_at[0] | full_at[0]);
       end
     end
 
@@ -210,13 +216,13 @@ module mesh_rx
     // leaves now.
     logic take_arriving;
 
-    assign take_arriving = ~rxq_pop[k] | (push & (q_count[k] == 3'd1));
+    assign take_arriving = ~rxq_pop[k] | (push & (q_count[k] == (QW+1)'(1)));
 
     cg_reg #(
       .WIDTH (128)
     ) u_head_hdr (
       .clk     (clk),
-      .en      (rxq_pop[k] | (push & (q_count[k] == 3'd0))),
+      .en      (rxq_pop[k] | (push & (q_count[k] == '0))),
       .d       (take_arriving ? hdr_in_q : second_hdr),
       .q       (rxq_hdr[128*k +: 128])
     );
@@ -224,10 +230,10 @@ module mesh_rx
     assign rxq_buf[6*k +: 6] = head_buf_q;
     assign rxq_has_buf[k]    = head_carrier_q;
 
-    a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (q_count[k] < 3'(DEPTH)));
+    a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (q_count[k] < (QW+1)'(DEPTH)));
     a_pop_valid  : assert property (@(posedge clk) disable iff (rst !== 1'b0) rxq_pop[k] |-> rxq_valid[k]);
     a_head_copy  : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                    (q_count[k] != 3'd0) |-> ((rxq_hdr[128*k +: 128] == q_hdr[head_entry]) & (head_carrier_q == q_carrier[head_entry]) &
+                                    (q_count[k] != '0) |-> ((rxq_hdr[128*k +: 128] == q_hdr[head_entry]) & (head_carrier_q == q_carrier[head_entry]) &
                                                       (head_full_q == q_full[head_entry]) & (head_buf_q == q_buf[head_entry])));
   end
 
@@ -241,40 +247,40 @@ module mesh_rx
   // header, which then stands in for the empty list. The list shifts on
   // every pop, so its head comes from a flop.
 
-  logic [2:0] carrier_entry [8];
-  logic [3:0] carrier_count_q;
+  logic [EW-1:0] carrier_entry [ENTRIES];
+  logic [EW:0]   carrier_count_q;
   logic       carrier_push;
   logic       carrier_pop;
   logic       tag_half_q;
-  logic [2:0] tag_entry;
+  logic [EW-1:0] tag_entry;
 
   assign carrier_push = hdr_in_valid_q & hdr_carrier;
   assign carrier_pop  = dat_in_valid_q & tag_half_q;
-  assign tag_entry    = (carrier_count_q == 4'd0) ? push_entry : carrier_entry[0];
+  assign tag_entry    = (carrier_count_q == '0) ? push_entry : carrier_entry[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       carrier_count_q <= '0;
       tag_half_q      <= 1'b0;
-      for (int n = 0; n < 8; n++) begin
+      for (int n = 0; n < ENTRIES; n++) begin
         carrier_entry[n] <= '0;
       end
     end else begin
-      for (int n = 0; n < 8; n++) begin
-        if (carrier_push & (carrier_pop ? (carrier_count_q == 4'(n + 1)) : (carrier_count_q == 4'(n)))) begin
+      for (int n = 0; n < ENTRIES; n++) begin
+        if (carrier_push & (carrier_pop ? (carrier_count_q == (EW+1)'(n + 1)) : (carrier_count_q == (EW+1)'(n)))) begin
           carrier_entry[n] <= push_entry;
         end else if (carrier_pop) begin
-          carrier_entry[n] <= (n < 7) ? carrier_entry[(n + 1) % 8] : 3'd0;
+          carrier_entry[n] <= (n < ENTRIES - 1) ? carrier_entry[(n + 1) % ENTRIES] : '0;
         end
       end
       if (dat_in_valid_q) begin
         tag_half_q <= ~tag_half_q;
       end
-      carrier_count_q <= carrier_count_q + 4'(carrier_push) - 4'(carrier_pop);
+      carrier_count_q <= carrier_count_q + (EW+1)'(carrier_push) - (EW+1)'(carrier_pop);
     end
   end
 
-  a_flit_after_header : assert property (@(posedge clk) disable iff (rst !== 1'b0) dat_in_valid_q |-> ((carrier_count_q != 4'd0) | carrier_push));
+  a_flit_after_header : assert property (@(posedge clk) disable iff (rst !== 1'b0) dat_in_valid_q |-> ((carrier_count_q != '0) | carrier_push));
 
   // -------------------------------------------------------------------------
   // Data queue and port queue
@@ -286,7 +292,7 @@ module mesh_rx
   // queue gives its room from a flop, so wr_ready and alloc_ok are used
   // where they arrive and cross the block only as registered results.
 
-  localparam int FLIT_W = 256 + 4;
+  localparam int FLIT_W = 256 + 1 + EW;
 
   logic [FLIT_W-1:0] dq_flit [2];
   logic              dq_head_q;
@@ -417,28 +423,44 @@ module mesh_rx
   // -------------------------------------------------------------------------
 
   // No credit leaves before the walk ends. The initial credits then go out
-  // as one pulse a cycle on every wire. No header can arrive before they
-  // are given, so no pop can meet an initial pulse.
+  // as one pulse a cycle on every wire. A header can come back on an early
+  // credit while later initial ones are still owed, so each wire keeps a
+  // count of the pulses it owes, and a pop or a write with nothing owed
+  // goes out in the next cycle as before.
 
-  logic [2:0] init_count_q;
-  logic       init_pulse;
+  logic       init_done_q;
+  logic       init_now;
+  logic [3:0] owed_hdr_q [2];
+  logic [3:0] owed_dat_q;
 
-  assign init_pulse = core_ready & (init_count_q != INIT_CREDITS);
+  logic [1:0] hdr_pulse;
+  logic       dat_pulse;
+
+  assign init_now     = core_ready & ~init_done_q;
+  assign hdr_pulse[0] = (owed_hdr_q[0] != 4'd0) | rxq_pop[0] | init_now;
+  assign hdr_pulse[1] = (owed_hdr_q[1] != 4'd0) | rxq_pop[1] | init_now;
+  assign dat_pulse    = (owed_dat_q != 4'd0) | written_q | init_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_count_q       <= '0;
+      init_done_q        <= 1'b0;
+      owed_hdr_q[0]      <= '0;
+      owed_hdr_q[1]      <= '0;
+      owed_dat_q         <= '0;
       mesh_rx_hdr_credit <= '0;
       mesh_rx_dat_credit <= 1'b0;
     end else begin
-      if (init_pulse) begin
-        init_count_q <= init_count_q + 3'd1;
+      init_done_q <= init_done_q | core_ready;
+      for (int k = 0; k < 2; k++) begin
+        mesh_rx_hdr_credit[k] <= hdr_pulse[k];
+        owed_hdr_q[k]         <= owed_hdr_q[k] + 4'(rxq_pop[k]) + (init_now ? HDR_CREDITS : 4'd0) - 4'(hdr_pulse[k]);
       end
-      mesh_rx_hdr_credit <= rxq_pop | {2{init_pulse}};
-      mesh_rx_dat_credit <= written_q | init_pulse;
+      mesh_rx_dat_credit <= dat_pulse;
+      owed_dat_q         <= owed_dat_q + 4'(written_q) + (init_now ? DAT_CREDITS : 4'd0) - 4'(dat_pulse);
     end
   end
 
-  a_init_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0) init_pulse |-> ~(|rxq_pop | written_q));
+  // Nothing is popped or written before the first credit has gone out
+  a_init_first : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~init_done_q |-> ~(|rxq_pop | written_q));
 
 endmodule

@@ -21,6 +21,10 @@ module gaida_dnc_tb;
 
   localparam real        HCLK_NS     = 2.5;
   localparam int         MESH_DELAY  = 2;
+
+  // Receive credits that the node gives (interface document, section 2.2)
+  localparam int         RX_HDR_CREDITS = 8;
+  localparam int         RX_DAT_CREDITS = 4;
   localparam int         TX_HDR_CREDITS = 4;
   localparam int         TX_DAT_CREDITS = 8;
   localparam int         MAX_ERRORS  = 12;
@@ -675,16 +679,16 @@ module gaida_dnc_tb;
         last_activity = cycle;
         rx_credit[k]++;
         rx_pulses[k]++;
-        if (k == 0 && rx_pulses[0] > 4)
+        if (k == 0 && rx_pulses[0] > RX_HDR_CREDITS)
           rx_pulse_cycle.push_back(cycle);
-        if (rx_credit[k] > 4)
-          fail($sformatf("more than four class-%0d receive credits", k));
+        if (rx_credit[k] > RX_HDR_CREDITS)
+          fail($sformatf("more than %0d class-%0d receive credits", RX_HDR_CREDITS, k));
       end
     end
     if (mesh_rx_dat_credit) begin
       rx_dat_credit++;
-      if (rx_dat_credit > 4)
-        fail("more than four receive data credits");
+      if (rx_dat_credit > RX_DAT_CREDITS)
+        fail($sformatf("more than %0d receive data credits", RX_DAT_CREDITS));
     end
 
     // Retries fall due
@@ -1888,9 +1892,10 @@ module gaida_dnc_tb;
     flits_mark = tx_flits;
 
     // Every receive credit is back
-    if (rx_credit[0] != 4 || rx_credit[1] != 4 || rx_dat_credit != 4)
-      fail($sformatf("%s: receive credits %0d/%0d/%0d after quiet, not 4/4/4",
-                     title, rx_credit[0], rx_credit[1], rx_dat_credit));
+    if (rx_credit[0] != RX_HDR_CREDITS || rx_credit[1] != RX_HDR_CREDITS || rx_dat_credit != RX_DAT_CREDITS)
+      fail($sformatf("%s: receive credits %0d/%0d/%0d after quiet, not %0d/%0d/%0d",
+                     title, rx_credit[0], rx_credit[1], rx_dat_credit,
+                     RX_HDR_CREDITS, RX_HDR_CREDITS, RX_DAT_CREDITS));
   endtask
 
   function automatic logic channel_idle();
@@ -2016,7 +2021,7 @@ module gaida_dnc_tb;
         end
         K_DRAIN: begin
           longint start = cycle;
-          while (rsp_q.size() > 0 || rx_credit[1] != 4 || rx_dat_credit != 4
+          while (rsp_q.size() > 0 || rx_credit[1] != RX_HDR_CREDITS || rx_dat_credit != RX_DAT_CREDITS
                  || flit_q.size() > 0) begin
             @(negedge clk);
             if (cycle - start > b) begin

@@ -198,10 +198,10 @@ module periph_mesh_rx_tb;
     for (int k = 0; k < 2; k++) begin
       if (mesh_rx_hdr_credit[k] === 1'b1) begin
         hdr_credits[k]++;
-        if (hdr_credits[k] > 4) fail($sformatf("class %0d credits above 4", k));
+        if (hdr_credits[k] > 8) fail($sformatf("class %0d credits above 8", k));
         if (!core_ready) credits_early = 1'b1;
         if (init_cycle[k] < 0) init_cycle[k] = cycle;
-        if (cycle < init_cycle[k] + 4) init_count[k]++;
+        if (cycle < init_cycle[k] + 8) init_count[k]++;
       end else if (mesh_rx_hdr_credit[k] !== 1'b0 && !rst) begin
         fail("unknown header credit");
       end
@@ -342,9 +342,9 @@ module periph_mesh_rx_tb;
     if (credits_early) fail("credit returned before core ready");
     for (int w = 0; w < 3; w++) begin
       if (init_cycle[w] != ready_cycle + 1) fail($sformatf("initial credits on wire %0d start in cycle %0d, core ready in %0d", w, init_cycle[w], ready_cycle));
-      if (init_count[w] != 4) fail($sformatf("wire %0d gave %0d pulses in its first four cycles", w, init_count[w]));
+      if (init_count[w] != ((w < 2) ? 8 : 4)) fail($sformatf("wire %0d gave %0d pulses in its first cycles", w, init_count[w]));
     end
-    if (hdr_credits[0] != 4 || hdr_credits[1] != 4 || dat_credits != 4) fail("credits not all returned at the end");
+    if (hdr_credits[0] != 8 || hdr_credits[1] != 8 || dat_credits != 4) fail("credits not all returned at the end");
     if (reads.size() != 0) fail("lines left unread");
     $display("messages %0d, carriers %0d", popped, carrier_order.size());
     if (errors == 0) begin
