@@ -11,7 +11,7 @@ MODEL_FILES := $(shell cat tb/models.f)
 
 .PHONY: all lint test ci model ucode signoff clean
 
-all: test
+all: ci
 
 include tools/sim.mk
 -include tools/tools.mk
@@ -23,3 +23,23 @@ include tools/sim.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+CI_STEPS := lint ucode-check unit-dir unit-disp unit-issue unit-periph \
+            bench-model signoff-bench
+
+SIGNOFF_CONFIG := signoff/gaida_dnc.toml
+
+.PHONY: unit signoff-bench
+
+unit: unit-dir unit-disp unit-issue unit-periph
+
+# Sign-off of the sources: lock, design, the bench and its mutants
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
