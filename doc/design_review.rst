@@ -13,8 +13,8 @@ The plan was read against the requirements by reviewers who had no part
 in it, each working concrete cases through it. Every finding below gives
 the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings DR-18 to DR-22 came from a second
-reading of the plan, and DR-23 onwards from the protocol models
-(section 2).
+reading of the plan, and DR-23 to DR-26 from the implementation's own
+runs. The protocol models' findings are in section 2.
 
 The table lists every finding.
 
@@ -194,6 +194,46 @@ The table lists every finding.
      - A flush handshake after hresetn: new transfers wait until the clk
        side has finished and acknowledged the flush.
      - bench fabric reset run
+
+   * - DR-23
+     - With the kit's clock-gate cell in the RTL, the cycle-based
+       simulator that runs the bench ordered gated flops against ungated
+       logic at one edge as optimisation allowed: dispatch read a stale
+       fill register, let a second GETS to one line start, and a sharer
+       was lost. Without optimisation every run passed.
+     - serious (verification)
+     - The RTL writes plain enable registers and synthesis maps every
+       shared enable to the kit's LVT clock gate, whose test enable the
+       scan stage joins to scan_en. The architecture's clock-gate wrapper
+       is dropped.
+     - every bench run at 8 banks in sign-off's simulator
+   * - DR-24
+     - A message held for a same-set match waited at the head of its class
+       queue, so every message behind it waited too. At 8 banks, where a
+       core's GETM and PUTM often share a set, that held the head in 712
+       of 6,000 workload cycles, and the rate was one request every 2.17
+       cycles.
+     - moderate
+     - A held message is taken into a dispatch slot and waits there. A
+       response waits only for older responses, so a request that waits
+       for a context never blocks the response that frees it.
+     - bench workload and back-pressure runs; dispatch unit bench
+   * - DR-25
+     - Four receive credits of a class did not cover the credit loop
+       through the mesh stop (about eight cycles), so requests waited for
+       credits while the node's queue stood empty.
+     - moderate
+     - Eight headers of each class in the receive queues.
+     - bench workload runs (``request_interval`` 1.916 at 60 cycles,
+       1.956 at 80)
+   * - DR-26
+     - The branch condition (operand select, a 64-bit rotate and a
+       compare) was the longest path of the issue stage, about 90 ps over
+       the cycle in the synthesis estimate.
+     - moderate
+     - Branch fields are compared in place at pa; the assembler refuses a
+       branch whose positions differ or whose immediate does not fit.
+     - synthesis estimate; issue unit bench; assembler refusal test
 
 2. Protocol model findings
 ==========================
