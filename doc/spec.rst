@@ -679,8 +679,13 @@ The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 enable. The scan chains do not cross domains: chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``hclk`` flops.
 
-Clock gates, synchronizers and macros stand behind wrapper modules. Clock
-gates use the kit's ICG cell with its test enable on ``scan_en``.
+Synchronizers and macros stand behind wrapper modules. Registers that load
+under an enable are written as plain enable registers, and synthesis maps
+every enable shared by enough bits to the kit's LVT clock-gate cell. The
+scan stage joins every gate's test enable to ``scan_en``. The RTL holds no
+clock-gate cell, because the cycle-based simulator that runs the bench
+orders flops behind a gate cell against ungated logic at the same edge as
+its optimisation allows (design review DR-23).
 
 10. Floorplan
 =============
