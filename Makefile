@@ -43,3 +43,22 @@ signoff-bench:
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: views
+
+# GDS, netlist and SPEF of the routed block, its LEF abstract, SDC, and a
+# Liberty model for each corner written in a run of its own
+views: final
+	mkdir -p $(VIEWS_DIR)
+	for corner in ss ff; do \
+	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DIR)/gaida_dnc.odb \
+	    FINAL_SPEF=$(FINAL_DIR)/gaida_dnc.spef \
+	    $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+	done
+	cp $(FINAL_DIR)/gaida_dnc.gds $(FINAL_DIR)/gaida_dnc.v $(FINAL_DIR)/gaida_dnc.spef $(VIEWS_DIR)/
