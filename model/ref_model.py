@@ -358,6 +358,20 @@ class Directory:
                                     victim_slice(entry.tag, bank, self.banks))
         return Prefetch(5, 0, ways[0][1], line & 15)
 
+    def read_result(self, line):
+        """Prefetch or DRD of a line: the start offset and the result word."""
+        pre = self.prefetch(line)
+        word = pre.slice << 60
+        if pre.offset in (1, 2, 3):
+            word |= pre.entry.pack() | (1 << 56) | (pre.way << 57)
+        elif pre.offset == 0:
+            word |= pre.way << 57
+        elif pre.offset in (4, 5):
+            word |= pre.entry.pack() | (pre.way << 57) | (1 << 58)
+        else:
+            word |= 1 << 59
+        return pre.offset, word
+
     def entry(self, line, way):
         bank = line_bank(line, self.banks)
         kind, value = decode(self.words[bank][line_set(line)][way])
@@ -401,6 +415,193 @@ class Directory:
     def config_write(self, index, value):
         self.raw_write(index, encode(value))
         self.vague.pop(index, None)
+
+
+# ===========================================================================
+# Handler processor
+# ===========================================================================
+
+MASK64 = (1 << 64) - 1
+
+OP_NOP, OP_EXT, OP_INS, OP_MASK, OP_LOGIC, OP_LOW, OP_CNT, OP_BR, OP_DRD, \
+    OP_DWR, OP_SEND, OP_MRD, OP_MWR = range(13)
+
+# Operations that take source A, and those that take source B
+USES_A = (OP_EXT, OP_INS, OP_LOGIC, OP_LOW, OP_CNT, OP_DRD)
+USES_B = (OP_INS, OP_LOGIC)
+
+J_VALID   = 1 << 9
+J_ALLOC   = 1 << 10
+J_NOPF    = 1 << 11
+J_DROP    = 12
+MAX_STEPS = 4096
+
+
+class Slot:
+    """One 64-bit slot, decoded by its field positions."""
+
+    def __init__(self, word):
+        self.op = (word >> 59) & 0x1F
+        self.end = (word >> 58) & 1
+        self.rd = (word >> 56) & 3
+        self.sa = (word >> 53) & 7
+        self.sb = (word >> 50) & 7
+        self.pa = (word >> 44) & 0x3F
+        self.pb = (word >> 38) & 0x3F
+        self.length = ((word >> 32) & 0x3F) or 64
+        self.imm = (word >> 16) & 0xFFFF
+        self.func = word & 0xFFFF
+
+
+def field_of(value, position, length):
+    return (value >> position) & ((1 << length) - 1)
+
+
+def lowest_index(value):
+    if value == 0:
+        return 64
+    return (value & -value).bit_length() - 1
+
+
+class Handler:
+    """A running context: its registers, header and context word.
+
+    The context word carries the buffer-valid bit but not the buffer
+    number, which the node chooses.
+    """
+
+    def __init__(self, node, header, r0, buffered, out):
+        self.node = node
+        self.header = header
+        self.word = header.pack()
+        self.regs = [r0, 0, 0, 0]
+        self.context = ((1 << header.src_stop) | (header.src_core << 32)
+                        | (int(buffered) << 46))
+        self.out = out
+
+    def source(self, select, slot):
+        if select < 4:
+            value = self.regs[select]
+            if value is None:
+                raise ValueError("r%d read before it is written" % select)
+            return value
+        if select == 4:
+            return self.word & MASK64
+        if select == 5:
+            return self.word >> 64
+        if select == 6:
+            return self.context
+        return slot.imm
+
+    def wide(self, slot, select, position):
+        """F(A) or F(B) of a directory or message operation: 26 bits."""
+        return field_of(self.source(select, slot), position, 26)
+
+    def bitfield(self, slot, a, b):
+        length = slot.length
+        if slot.op == OP_EXT:
+            return field_of(a, slot.pa, length)
+        if slot.op == OP_INS:
+            place = ((1 << length) - 1) << slot.pb
+            value = field_of(a, slot.pa, length) << slot.pb
+            return ((b & ~place) | (value & place)) & MASK64
+        if slot.op == OP_MASK:
+            if slot.func & 1:
+                return (((1 << length) - 1) << slot.pb) & MASK64
+            shift = field_of(a, slot.pa, length)
+            return 1 << shift if shift < 64 else 0
+        if slot.op == OP_LOGIC:
+            return (a & b, a | b, a & ~b & MASK64, a ^ b)[slot.func & 3]
+        if slot.op == OP_LOW:
+            if slot.func & 1:
+                return a & ((a - 1) & MASK64)
+            return lowest_index(a)
+        return popcount(field_of(a, slot.pa, length))
+
+    def taken(self, slot, a, b):
+        condition = (slot.func >> 9) & 7
+        if condition == 0:
+            return True
+        if condition > 2:
+            return False
+        left = field_of(a, slot.pa, slot.length)
+        right = slot.imm if slot.sb == 7 else field_of(b, slot.pb, slot.length)
+        return (left == right) == (condition == 1)
+
+    def send(self, slot):
+        node = self.node
+        header = self.header
+        func = slot.func
+        if func & (1 << 4):
+            raise ValueError("SEND with line data is not modelled")
+        target = func & 3
+        if target == 0:
+            dst = (header.src_x, header.src_y, header.src_port)
+        elif target == 1:
+            dst = core_place(self.wide(slot, slot.sa, slot.pa) & 0x7F)
+        elif target == 2:
+            dst = stop_place(self.wide(slot, slot.sa, slot.pa) & 0x1F) + (3,)
+        else:
+            dst = (header.req_x, header.req_y, header.req_port)
+        requester = (func >> 2) & 3
+        req = {0: (0, 0, 0, 0),
+               1: (header.src_x, header.src_y, header.src_port,
+                   header.txn_id),
+               2: (header.req_x, header.req_y, header.req_port,
+                   header.req_txn),
+               3: node.node_fields() + (0,)}[requester]
+        b = self.wide(slot, slot.sb, slot.pb) if func & 0x60 else 0
+        ack = b & 0xFF if func & (1 << 5) else 0
+        line = b if func & (1 << 6) else header.line
+        txn = header.req_txn if target == 3 else header.txn_id
+        message, mask = node.message(slot.imm & 0xFF, dst, txn, line, req,
+                                     ack)
+        self.out.messages.append((message, None, HDR_ALL))
+
+    def run(self, pc):
+        for _ in range(MAX_STEPS):
+            word = self.node.ucode[pc]
+            slots = [Slot(word & MASK64), Slot(word >> 64)]
+            writes = []
+            actions = []
+            branch = None
+            for index, slot in enumerate(slots):
+                one_hot = slot.op == OP_MASK and not slot.func & 1
+                compare = slot.op == OP_BR and (slot.func >> 9) & 7 in (1, 2)
+                uses_a = slot.op in USES_A or one_hot or compare
+                uses_b = slot.op in USES_B or compare
+                a = self.source(slot.sa, slot) if uses_a else 0
+                b = self.source(slot.sb, slot) if uses_b else 0
+                if slot.op in (OP_EXT, OP_INS, OP_MASK, OP_LOGIC, OP_LOW,
+                               OP_CNT):
+                    writes.append((index, slot.rd, self.bitfield(slot, a, b)))
+                elif slot.op == OP_BR:
+                    if self.taken(slot, a, b):
+                        branch = (index, slot)
+                elif slot.op == OP_DRD:
+                    line = field_of(a, slot.pa, 26)
+                    _, result = self.node.dir.read_result(line)
+                    writes.append((index, slot.rd, result))
+                elif slot.op == OP_SEND:
+                    actions.append((index, slot))
+                elif slot.op in (OP_DWR, OP_MRD, OP_MWR):
+                    raise ValueError("operation %d is not modelled" % slot.op)
+            cancelled = None
+            if branch is not None and (branch[1].func >> 12) & 1:
+                cancelled = 1 - branch[0]
+            for index, slot in actions:
+                if index != cancelled:
+                    self.send(slot)
+            for index, register, value in writes:
+                if index != cancelled:
+                    self.regs[register] = value
+            if branch is not None:
+                pc = branch[1].func & 0x1FF
+            elif slots[0].end or slots[1].end:
+                return
+            else:
+                pc = (pc + 1) % len(self.node.ucode)
+        raise ValueError("handler runs past %d bundles" % MAX_STEPS)
 
 
 # ===========================================================================
@@ -477,7 +678,7 @@ class Node:
         """Run the handler of one received message."""
         out = Output()
         if header.msg_type not in REQUESTS + RESPONSES:
-            return self.drop(out)
+            return self.run_entry(header, out)
         pre = self.dir.prefetch(header.line)
         handler = {GETS: self.on_gets, GETM: self.on_getm,
                    PUTM: self.on_putm, OWN_DATA_S: self.on_own_data_s,
@@ -485,6 +686,22 @@ class Node:
                    RECALL_DATA: self.on_recall_data}[header.msg_type]
         if handler(header, data, pre, out) is False:
             return self.drop(out)
+        return out
+
+    def run_entry(self, header, out):
+        """A message whose handler is loaded microcode."""
+        entry = self.jump[header.msg_type]
+        if not entry & J_VALID:
+            return self.drop(out)
+        base = entry & 0x1FF
+        if entry & J_NOPF:
+            offset, result = 0, None
+        else:
+            offset, result = self.dir.read_result(header.line)
+            if (entry >> (J_DROP + offset)) & 1:
+                return self.drop(out)
+        buffered = bool(entry & J_ALLOC) or bool(header.has_line)
+        Handler(self, header, result, buffered, out).run(base + 4 * offset)
         return out
 
     def drop(self, out):
@@ -750,6 +967,13 @@ def request(msg_type, core, line, txn, node_id=NODE):
                   msg_type=msg_type, txn_id=txn, line=line)
 
 
+def slot(op, rd=0, sa=0, sb=0, pa=0, pb=0, length=64, imm=0, func=0,
+         end=0):
+    return ((op << 59) | (end << 58) | (rd << 56) | (sa << 53) | (sb << 50)
+            | (pa << 44) | (pb << 38) | ((length % 64) << 32) | (imm << 16)
+            | func)
+
+
 def sent(out):
     return [(header.msg_type, header.dst_x, header.dst_y, header.dst_port,
              header.txn_id, header.line, header.ack_count)
@@ -863,6 +1087,33 @@ def selftest_cases():
     yield "byte size refused", node.ahb(A_CTRL, size=0)[0], ERR
     node.handle(request(0x55, CORE_A, 1, 1))
     yield "bad message counted", node.ahb(A_BAD_MSG), (OKAY, 1)
+
+    # Handler processor: one operation into r1, then r1 sent in the line
+    # field of a RETRY
+    def run(first, second=0, r0=0):
+        node = Node()
+        node.node_id = NODE
+        node.ucode[0] = (second << 64) | first
+        node.ucode[1] = slot(OP_SEND, sb=1, length=26, imm=RETRY,
+                             func=0x60, end=1)
+        out = Output()
+        Handler(node, request(0x20, CORE_A, 0, 3), r0, False, out).run(0)
+        return [(header.line, header.ack_count) for header, _, _ in
+                out.messages]
+
+    yield "MASK past bit 63", run(slot(OP_MASK, rd=1, pa=4, length=8),
+                                  r0=64 << 4), [(0, 0)]
+    yield "MASK one", run(slot(OP_MASK, rd=1, length=7), r0=21), [
+        (1 << 21, 0)]
+    yield "INS past the field", run(slot(OP_INS, rd=1, sb=7, pa=60, pb=4,
+                                         length=8, imm=0xFFFF),
+                                    r0=0xF << 60), [(0xF0FF, 0xFF)]
+    yield "LOW of zero", run(slot(OP_LOW, rd=1)), [(64, 64)]
+    yield "CNT of a field", run(slot(OP_CNT, rd=1, pa=8, length=8),
+                                r0=0xFFFF), [(8, 8)]
+    taken = slot(OP_BR, func=(1 << 12) | 1)
+    yield "taken branch cancels", run(taken, slot(OP_EXT, rd=1, sa=7,
+                                                  imm=9)), [(0, 0)]
 
 
 def selftest():

@@ -303,7 +303,7 @@ module gaida_dnc_tb;
   int       tx_dat_granted;
   int       tx_owed [2];
   int       tx_dat_owed;
-  logic [4:0] hold;
+  logic [5:0] hold;
   arrival_t arrive_q0 [$];
   arrival_t arrive_q1 [$];
   int       flit_owner_q [$];
@@ -332,6 +332,7 @@ module gaida_dnc_tb;
   int         wr_ready_pct;
   longint     mem_reads;
   longint     mem_writes;
+  longint     read_commands;
 
   // Drive values, applied at the end of each cycle
   logic         d_rx_hdr_valid;
@@ -598,6 +599,8 @@ module gaida_dnc_tb;
       command.line = mc_cmd[25:0];
       trace(mc_cmd[25:0], mc_cmd[63:62] == 2'b01 ? "mc  read command"
                                                  : "mc  write command");
+      if (mc_cmd[63:62] == 2'b01)
+        read_commands++;
       command.accepted = 32'(cycle);
       cmd_q.push_back(command);
     end
@@ -639,7 +642,7 @@ module gaida_dnc_tb;
       end
       mem[line] = value;
     end
-    if (!rd_active && cmd_q.size() > 0 && cmd_q[0].op == 2'b01
+    if (!rd_active && !hold[H_RD] && cmd_q.size() > 0 && cmd_q[0].op == 2'b01
         && cycle >= longint'(cmd_q[0].accepted) + mem_latency) begin
       rd_active = 1'b1;
       rd_beat = 1'b0;
@@ -2017,7 +2020,7 @@ module gaida_dnc_tb;
           clk_wait(int'(a));
         K_HOLD: begin
           @(negedge clk);
-          hold = a[4:0];
+          hold = a[5:0];
         end
         K_DRAIN: begin
           longint start = cycle;
@@ -2331,6 +2334,7 @@ module gaida_dnc_tb;
     load_handlers("full");
     run_script($sformatf("tests/cases/directed_b%0d.hex", dir_banks));
     test_masked_write_held();
+    test_buffer_pool();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2414,6 +2418,163 @@ module gaida_dnc_tb;
     line_sharers.delete();
     cache_state.delete();
     expect_errors = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Line buffer pool with the read data held at the memory controller
+  // -------------------------------------------------------------------------
+
+  // Dispatch takes a buffer for every GETS and leaves eight of the 64 to
+  // messages that carry a line. The read-return FIFO holds 48 reads.
+  localparam int BUFFERS       = 64;
+  localparam int BUFFER_SPARE  = 8;
+  localparam int READ_FIFO     = 48;
+  localparam int POOL_REQUESTS = 64;
+  localparam int POOL_ROUNDS   = 7;
+
+  function automatic void expect_message(header_t hdr, header_t mask,
+                                         line_data_t data);
+    expect_t entry;
+    entry.hdr = hdr;
+    entry.mask = mask;
+    entry.data = data;
+    expect_q.push_back(entry);
+  endfunction
+
+  function automatic void expect_memory(logic [1:0] op, logic [25:0] line,
+                                        line_data_t data);
+    mem_log_t entry;
+    entry.cmd = {op, 36'b0, line};
+    entry.data = data;
+    expect_mc_q.push_back(entry);
+  endfunction
+
+  task automatic wait_still(int quiet, int timeout, string title);
+    longint start = cycle;
+    while (cycle - last_activity < quiet || cycle - start < quiet) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: the ports never went quiet", title));
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_entry(logic [25:0] line, int way, logic [55:0] entry);
+    ahb_post(A_ENTRY + entry_base(line) + 32'(8 * way), entry[31:0]);
+    ahb_post(A_ENTRY + entry_base(line) + 32'(8 * way) + 4,
+             {8'b0, entry[55:32]});
+    ahb_drain();
+  endtask
+
+  task automatic test_buffer_pool();
+    header_t     no_requester;
+    header_t     hdr;
+    logic [25:0] line;
+    logic [25:0] acked;
+    logic [25:0] probed;
+    logic [25:0] held [$];
+    logic [6:0]  core;
+    logic [9:0]  agent;
+    logic [6:0]  prober;
+    logic [31:0] value;
+    longint      pulses;
+    longint      reads;
+    int          polls;
+    int          stuck_set;
+    string       title;
+
+    // Requester fields of the node's answers are not compared
+    no_requester = '1;
+    no_requester[65:48] = '0;
+    agent = {2'd3, 4'd1, 4'd1};
+    prober = core_of(4'd6, 4'd3, 2'd2);
+    scripted = 1'b1;
+    flits_mark = tx_flits;
+
+    for (int round = 0; round < POOL_ROUNDS; round++) begin
+      title = $sformatf("buffer pool round %0d", round);
+      phase = title;
+
+      // A busy line that waits for its last acknowledgement, a shared line
+      // for the probe, and busy lines in the set of the last GETS taken,
+      // whose acknowledgements wait in their slots while those GETS wait
+      // for room at the memory controller
+      acked = line_at(5, 190 + round, 49);
+      probed = line_at(6, 190 + round, 50);
+      stuck_set = 130 + 8 * round + (BUFFERS - BUFFER_SPARE - 1) / 8;
+      write_entry(acked, 0, {line_tag(acked), 2'd3, 7'd0, 32'h0000_0200});
+      write_entry(probed, 0, {line_tag(probed), 2'd1, 7'd0, 32'h0000_0004});
+      held.delete();
+      for (int slot = 0; slot < round; slot++) begin
+        line = line_at(7 - slot, stuck_set, 51);
+        write_entry(line, 1, {line_tag(line), 2'd3, 7'd0, 32'h0000_0200});
+        held.push_back(line);
+      end
+
+      // More GETS misses than dispatch may take buffers for
+      hold[H_RD] = 1'b1;
+      pulses = rx_pulses[0];
+      reads = read_commands;
+      for (int i = 0; i < POOL_REQUESTS; i++) begin
+        line = line_at(i % 8, 130 + 8 * round + i / 8, 64 + round);
+        core = 7'({i[4:0], 2'(i / 32)});
+        hdr = make_header(place_of(core), node_id, T_GETS,
+                          8'(64 * round + i), line, '0, '0, '0);
+        push_request(hdr, '0, cycle);
+        expect_message(make_header(node_id, place_of(core), T_DATA_S,
+                                   8'(64 * round + i), line, '0, '0, '0),
+                       no_requester, memory_of(line));
+        expect_memory(2'b01, line, '0);
+      end
+      wait_still(400, 20000, title);
+      checks += 2;
+      if (rx_pulses[0] - pulses != BUFFERS - BUFFER_SPARE)
+        fail($sformatf("%s: %0d GETS taken with the read data held, not %0d",
+                       title, rx_pulses[0] - pulses, BUFFERS - BUFFER_SPARE));
+      if (read_commands - reads != READ_FIFO)
+        fail($sformatf("%s: %0d reads outstanding, not %0d", title,
+                       read_commands - reads, READ_FIFO));
+      note($sformatf("%s: %0d GETS taken and %0d reads outstanding with the read data held",
+                     title, rx_pulses[0] - pulses, read_commands - reads));
+
+      // A response without a line still runs
+      push_response(make_header(agent, node_id, T_INV_ACK, '0, acked, '0, '0,
+                                '0), '0, cycle);
+      value = 32'h180;
+      for (polls = 0; polls < 40 && value[8:7] != 2'd0; polls++)
+        ahb_read(A_ENTRY + entry_base(acked) + 4, value);
+      checks++;
+      if (value[8:7] != 2'd0)
+        fail($sformatf("%s: INV_ACK not served while the reads are held (entry 0x%08h)",
+                       title, value));
+      foreach (held[i])
+        push_response(make_header(agent, node_id, T_INV_ACK, '0, held[i],
+                                  '0, '0, '0), '0, cycle);
+      clk_wait(40);
+
+      // A response that asks for a buffer waits for one. Jump-table reads
+      // meanwhile leave its own entry in force, so it starts at the
+      // prefetched offset of its shared line, and it has its buffer.
+      push_response(make_header(place_of(prober), node_id, T_PROBE,
+                                8'(round), probed, '0, '0, '0), '0, cycle);
+      expect_message(make_header(node_id, place_of(prober), T_RETRY,
+                                 8'(round), 26'h11, '0, '0, 8'h11), '1, '0);
+      clk_wait(100);
+      ahb_read(A_JUMP + 4 * T_BITS, value);
+      checks++;
+      if (value[11:9] != 3'b101)
+        fail($sformatf("%s: jump-table entry 0x%08h of the test handler is not a valid one without prefetch",
+                       title, value));
+      ahb_read(A_JUMP + 4 * T_SWEEP, value);
+      clk_wait(50);
+
+      hold[H_RD] = 1'b0;
+      script_quiet(64, 30000, title);
+      foreach (held[i])
+        ahb_expect(A_ENTRY + entry_base(held[i]) + 8 + 4, 32'h0, 32'h180);
+    end
+    scripted = 1'b0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -2932,6 +3093,7 @@ module gaida_dnc_tb;
     window_flits = 0;
     mem_reads = 0;
     mem_writes = 0;
+    read_commands = 0;
     tx_flits = 0;
     for (int i = 0; i < 3; i++) begin
       done_kind[i] = 0;

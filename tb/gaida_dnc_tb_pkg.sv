@@ -25,6 +25,11 @@ package gaida_dnc_tb_pkg;
   localparam logic [7:0] T_WB_ACK      = 8'h93;
   localparam logic [7:0] T_ERROR       = 8'h94;
 
+  // Opcodes of the test handlers
+  localparam logic [7:0] T_BITS  = 8'h20;
+  localparam logic [7:0] T_SWEEP = 8'h21;
+  localparam logic [7:0] T_PROBE = 8'hB1;
+
   // =========================================================================
   // Register map
   // =========================================================================
@@ -69,6 +74,7 @@ package gaida_dnc_tb_pkg;
   localparam int H_TXDAT = 2;
   localparam int H_CMD   = 3;
   localparam int H_WR    = 4;
+  localparam int H_RD    = 5;
 
   // Load list kinds
   localparam logic [3:0] L_BUNDLE = 4'd1;

@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import json
 import os
+import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -791,6 +793,200 @@ def ecc_cases(s):
     s.ahb_read(rm.A_ERR_LOG)
 
 
+def ecc_sweep_cases(s):
+    """Each error class planted in every bank and both ways."""
+    cores = (CORE_A, CORE_B, CORE_C, CORE_D, CORE_E, CORE_F, CORE_G, CORE_H)
+    for bank in range(s.banks):
+        s.case("ecc bank %d" % bank)
+        lines = [s.fresh_line(bank, 0x70 + bank)]
+        lines.append(retag(lines[0], 0x90 + bank))
+        for way in range(2):
+            s.set_entry(lines[way], way,
+                        rm.Entry(rm.line_tag(lines[way]), rm.ST_S, 0,
+                                 1 << (bank + 8 * way)))
+
+        for way in range(2):
+            line, other = lines[way], lines[1 - way]
+            reader = cores[(bank + way) % len(cores)]
+
+            # A wrong correction shows as a busy hit (state bit) or as a
+            # miss in a full set (tag bit)
+            flip = 40 if way == 0 else 41 + (bank % 15)
+            good = s.node.dir.raw_read(s.index(line, way))
+            s.clear_counters(bank)
+            s.raw_write(line, way, good ^ (1 << flip))
+            s.request(rm.GETS, reader, line)
+            s.quiet()
+            s.counter(bank)
+            s.raw_check(line, way)
+
+            # Check-bit error
+            good = s.node.dir.raw_read(s.index(line, way))
+            s.raw_write(line, way, good ^ (1 << (56 + (bank + way) % 8)))
+            s.request(rm.GETS, cores[(bank + way + 3) % len(cores)], line)
+            s.quiet()
+            s.counter(bank)
+            s.check_set(line)
+
+            # Double error in the sharers: the line is unavailable, the
+            # other way's line is served
+            good = s.node.dir.raw_read(s.index(line, way))
+            s.clear_counters(bank)
+            s.raw_write(line, way,
+                        good ^ (1 << (bank + 2)) ^ (1 << (bank + 19)))
+            s.request(rm.GETS, reader, line)
+            s.quiet()
+            s.counter(bank, uncorrectable=True, nonzero=True)
+            s.ahb_read(rm.A_ERR_LOG)
+            s.request(rm.GETS, cores[(bank + way + 5) % len(cores)], other)
+            s.quiet()
+            s.raw_check(line, way)
+            s.set_entry(line, way,
+                        rm.Entry(rm.line_tag(line), rm.ST_S, 0, 1 << bank))
+            s.clear_counters(bank)
+        s.check_set(lines[0])
+
+
+# ===========================================================================
+# Many carriers waiting for their data
+# ===========================================================================
+
+
+def carrier_cases(s):
+    """Sixteen headers with lines ahead of their flits, both classes."""
+    owners = (CORE_A, CORE_B, CORE_C, CORE_D, CORE_E, CORE_F, CORE_G, CORE_H)
+    for delay in (0, 8, 30):
+        s.case("carriers delay %d" % delay)
+        written = []
+        recalled = []
+        for number, core in enumerate(owners):
+            line = s.fresh_line(number)
+            s.set_entry(line, 0, rm.Entry(rm.line_tag(line), rm.ST_O, core,
+                                          0))
+            written.append(line)
+            line = s.fresh_line(8 + number)
+            s.set_entry(line, 1, rm.Entry(rm.line_tag(line), rm.ST_B, core,
+                                          0))
+            recalled.append(line)
+
+        # The first line's flits are late, so every later header arrives
+        # while the list is long and flits leave it
+        x, y, port = s.node.node_fields()
+        for number, core in enumerate(owners):
+            s.request(rm.PUTM, core, written[number], s.new_data(core),
+                      data_delay=delay if number == 0 else 0)
+            cx, cy, cport = rm.core_place(core)
+            recall = rm.Header(src_x=cx, src_y=cy, src_port=cport,
+                               dst_x=x, dst_y=y, dst_port=port,
+                               msg_type=rm.RECALL_DATA, txn_id=number,
+                               line=recalled[number], req_x=x, req_y=y,
+                               req_port=port)
+            s.send(recall, s.new_data(core))
+        s.quiet()
+        for line in written[:2] + recalled[:2]:
+            s.check_set(line)
+
+
+# ===========================================================================
+# Test handlers: bitfield operations, branches, DRD, dispatch starts and
+# a sweep of the microcode store's address bits
+# ===========================================================================
+
+BITS   = 0x20
+SWEEP  = 0x21
+PROBE  = 0xB1
+CASES  = os.path.join(ROOT, "tests", "cases")
+ISA_SEED = 0xB175
+
+
+def read_image(folder):
+    store = []
+    with open(os.path.join(folder, "store.hex")) as handle:
+        for text in handle:
+            text = text.split("//")[0].strip()
+            if text:
+                store.append(int(text, 16))
+    with open(os.path.join(folder, "handlers.json")) as handle:
+        handlers = json.load(handle)["handlers"]
+    return store, handlers
+
+
+def load_image(s, folder):
+    """Bundles first, then the entries that reach them."""
+    store, handlers = read_image(folder)
+    for handler in handlers:
+        for bundle in handler["bundles"]:
+            for word in range(4):
+                s.ahb_write(rm.A_UCODE + 16 * bundle + 4 * word,
+                            (store[bundle] >> (32 * word)) & 0xFFFF_FFFF)
+    for handler in handlers:
+        s.ahb_write(rm.A_JUMP + 4 * handler["opcode"], handler["entry"])
+        s.ahb_read(rm.A_JUMP + 4 * handler["opcode"])
+        last = handler["bundles"][-1]
+        for word in range(4):
+            s.ahb_read(rm.A_UCODE + 16 * last + 4 * word)
+
+
+def test_message(s, msg_type, core, line, pick):
+    x, y, port = rm.core_place(core)
+    header = rm.Header(
+        src_x=x, src_y=y, src_port=port, dst_x=NODE_ID & 15,
+        dst_y=(NODE_ID >> 4) & 15, dst_port=(NODE_ID >> 8) & 3,
+        msg_type=msg_type, txn_id=pick.randrange(256), line=line,
+        req_x=pick.randrange(16), req_y=pick.randrange(16),
+        req_port=pick.randrange(4), req_txn=pick.randrange(256),
+        ack_count=pick.randrange(256))
+    return s.send(header)
+
+
+def isa_cases(s):
+    pick = random.Random(ISA_SEED)
+    cores = (CORE_A, CORE_B, CORE_C, CORE_D, CORE_E, CORE_F, CORE_G, CORE_H)
+
+    s.case("test handlers")
+    load_image(s, os.path.join(CASES, "isa"))
+    load_image(s, os.path.join(CASES, "sweep"))
+
+    # The header gives the operands. Set bit 2 is line bit 6, so the
+    # one-hot masks meet fields past 63 in the first message at least.
+    s.case("bitfield ops")
+    sets = pick.sample(range(64, 128), 8)
+    sets[0] |= 0x4
+    for number, set_index in enumerate(sets):
+        slice_index = pick.randrange(s.banks)
+        line = (pick.randrange(1 << 14) << 12) | (set_index << 4) \
+            | slice_index
+        kind = number % 3
+        if kind:
+            owned = retag(line, (line >> 12) ^ 0x155)
+            s.set_entry(owned, 0, rm.Entry(rm.line_tag(owned), rm.ST_O,
+                                           cores[number], 0))
+            held = line if kind == 1 else retag(line, (line >> 12) ^ 0x2AA)
+            s.set_entry(held, 1, rm.Entry(rm.line_tag(held), rm.ST_S, 0,
+                                          pick.randrange(1, 1 << 32)))
+        test_message(s, BITS, cores[(number + 3) % len(cores)], line, pick)
+        s.quiet()
+
+    s.case("store sweep")
+    # Every bundle of the chain branches, so the node is silent for longer
+    # than the usual quiet time before the sends
+    test_message(s, SWEEP, CORE_E, s.fresh_line(5), pick)
+    s.quiet(400)
+
+    # Start offsets 0 to 3 of a loaded handler
+    s.case("probe starts")
+    line = s.fresh_line(9)
+    test_message(s, PROBE, CORE_F, line, pick)
+    s.quiet()
+    for state, owner, sharers in ((rm.ST_S, 0, 1 << 7), (rm.ST_O, CORE_G, 0),
+                                  (rm.ST_B, CORE_G, 0)):
+        s.set_entry(line, 0, rm.Entry(rm.line_tag(line), state, owner,
+                                      sharers))
+        test_message(s, PROBE, CORE_F, line, pick)
+        s.quiet()
+    s.check_set(line)
+
+
 # ===========================================================================
 # Credits after a core reset
 # ===========================================================================
@@ -850,6 +1046,9 @@ def build(name, banks):
         collision_cases(script)
         drain_cases(script)
         ecc_cases(script)
+        ecc_sweep_cases(script)
+        carrier_cases(script)
+        isa_cases(script)
     elif name == "reset_credit":
         script = Script("Credits counted from the first cycle after reset, "
                         "%d banks" % banks, banks, mask_src=True)
