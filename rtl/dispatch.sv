@@ -182,6 +182,12 @@ module dispatch
 
   assign fill_bank = bank_of(fill_hdr[H_LINE +: 4]);
 
+  // A context shows its line on ctx_lines from the cycle after its fill;
+  // in the fill cycle itself the fill register stands in for it.
+  logic [7:0] ctx_shown;
+
+  assign ctx_shown = ctx_busy & ~(fill_valid ? (8'd1 << fill_ctx) : 8'd0);
+
   for (genvar i = 0; i < 8; i++) begin : g_ctx_line
     assign ctx_bank[i] = bank_of(ctx_lines[i*LINE_W +: 4]);
     assign ctx_set[i]  = ctx_lines[i*LINE_W + 4 +: 8];
@@ -201,7 +207,7 @@ module dispatch
     end
 
     for (genvar i = 0; i < 8; i++) begin : g_ctx
-      assign ctx_match[i] = ctx_busy[i] & (ctx_bank[i] == head_bank[k]) & (ctx_set[i] == head_set[k]);
+      assign ctx_match[i] = ctx_shown[i] & (ctx_bank[i] == head_bank[k]) & (ctx_set[i] == head_set[k]);
     end
 
     // The header is in the fill register for one cycle before the
