@@ -16,6 +16,7 @@ all: ci
 include tools/sim.mk
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 -include model/model.mk
 -include microcode/microcode.mk
 -include tb/bench.mk
