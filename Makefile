@@ -30,17 +30,26 @@ clean:
 # ---------------------------------------------------------------------------
 
 CI_STEPS := lint ucode-check unit-dir unit-disp unit-issue unit-periph \
-            bench-model signoff-bench
+            bench-model signoff-bench final signoff-early flow-check checks
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 
-.PHONY: unit signoff-bench
+.PHONY: unit signoff-bench signoff-early signoff
 
 unit: unit-dir unit-disp unit-issue unit-periph
 
-# Sign-off of the sources: lock, design, the bench and its mutants
+# Sign-off of the sources: lock, design, the bench, its coverage and mutants
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# Constraints and taps of the placed layout, before routing
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# The whole sign-off of the routed layout, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
