@@ -677,7 +677,11 @@ A reset of one domain alone leaves the other running.
 The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 10 ns, ``scan_en`` is 1 and every clock gate is open through its test
 enable. The scan chains do not cross domains: chains 0 to 14 hold the
-``clk`` flops and chain 15 the ``hclk`` flops.
+``clk`` flops and chain 15 the ``hclk`` flops. The chains are stitched by
+placement, and the scan flop has only an inverted output, so a chain of
+odd length inverts. ``scan_out`` is defined only while ``scan_en`` is 1;
+in functional mode a chain may end on a data register without reset, and
+its output is then unknown until that register is written.
 
 Synchronizers and macros stand behind wrapper modules. Registers that load
 under an enable are written as plain enable registers, and synthesis maps
@@ -690,7 +694,54 @@ its optimisation allows (design review DR-23).
 10. Floorplan
 =============
 
-Section 10 is completed at the first synthesis (section 13).
+The core is sized from the synthesized standard-cell area with the scan
+flops counted (16,905 um2 at 8 banks) plus the macro area (16,269 um2) at
+the specification's 62% starting utilization, square within an aspect
+ratio of 1.2. Each region is sized from its own units' synthesized area at
+no more than 65% local density. Table 10.1 gives the outline, as the flow
+computes it from the synthesized netlist.
+
+=====================  =============================================
+Item                   Value
+=====================  =============================================
+Core                   211.63 x 252.99 um, aspect 1.195
+Die                    215.95 x 257.31 um
+Utilization            62.0% (cells, taps and macros over the core)
+Bank channel           27.76 um between the two ways of a bank tile
+Centre stripe          88.72 um
+North band             46.71 um
+South band             37.80 um
+=====================  =============================================
+
+The arrangement follows the data flow. The north band holds the mesh
+header queues, dispatch and the jump table on its west half and the mesh
+data registers on its east half. The centre stripe holds the two
+microcode macros stacked on its west side, with issue, the context file,
+send and the crossbar hub beside them. The bank array is one column pair
+of tiles on each side of the stripe at 8 banks, four tiles high, each tile
+one bank with its way-0 macro mirrored (MY) and way 1 at R0, so both pin
+edges face the channel that holds the bank's logic. The south band holds
+the eight line-buffer macros in a row on its east half, with pin
+channels, and the memory controller interface on its west half. The AHB
+slave, the configuration bridge and the scan ports sit at the west edge.
+The stripe is wider than the plan's 58 um, because with one column pair a
+side the outline needs it to stay within the aspect ratio.
+
+Table 10.2 gives each region's density at the floorplan, as reported by
+the flow for the run named in runs/runs.csv (hold-missed).
+
+=========  ===========  ==========  =======
+Region     Cells (um2)  Free (um2)  Density
+=========  ===========  ==========  =======
+bank0..7   685 to 690   1,078       63.6 to 64.0%
+stripe     4,311        11,745      36.7%
+north      3,872        9,344       41.4%
+south      3,227        5,452       59.2%
+=========  ===========  ==========  =======
+
+The regions size the floorplan and its reports. They are not placement
+fences, because the placer closes a fenced region to every other cell, so
+placed densities drift from table 10.2.
 
 11. Clock tree and power grid
 =============================
