@@ -238,5 +238,59 @@ The table lists every finding.
 2. Protocol model findings
 ==========================
 
-The findings of the two protocol models are added here when the models
-have run.
+The two protocol models found six failing cases, given in full in the
+Gaida-DNC Protocol Models document, section 5. The table gives each case,
+its fix and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - An INV_ACK held by the same-set hold behind a request context that
+       waits for class-0 transmit room deadlocks the victim case.
+     - serious
+     - A response waits for a context only until its directory writes are
+       granted. Not yet in the RTL: open item.
+     - message model (victim size); bench case model_response_hold not
+       yet a run
+   * - DR-28
+     - An INV that reaches a stop before the DATA_S of an open GETS left
+       the reader with a copy while another core owned the line.
+     - serious
+     - The reader uses that DATA_S once and keeps no copy (a core rule).
+     - message model; bench case model_late_inv not yet a run
+   * - DR-29
+     - An agent that treated an INV at a stop holding a writeback buffer
+       as an error failed a correct sequence.
+     - moderate
+     - The agent leaves a writeback buffer alone (a core rule).
+     - message model; bench case model_writeback_forward not yet a run
+   * - DR-30
+     - OWN_DATA_M at offset 6 is dropped, and its requester waits for
+       ever.
+     - serious
+     - Answer the requester with ERROR. Not yet in the microcode: open
+       item.
+     - message model (poison size); bench case model_poison_response not
+       yet a run
+   * - DR-31
+     - A forward reached a core whose PUTM had got ERROR and had freed
+       its writeback buffer.
+     - moderate
+     - The core answers with a line of zeros and the node answers ERROR.
+     - message model (poison size)
+   * - DR-32
+     - The bank pipeline without the shadow register, without the result
+       merge, with an early pop, a shallower buffer, an ignored flag,
+       round robin alone or a raw scrub word each loses a write or
+       overflows.
+     - serious
+     - The plan's pipeline passes as specified. The bank as built looks up
+       its write buffer in cycle 3 instead, which the model does not hold.
+     - pipeline model; bank unit bench; bench collision cases

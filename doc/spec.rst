@@ -814,7 +814,41 @@ requests over the steady-state window, and it must be 2.0 or less.
 15. Protocol models
 ===================
 
-Section 15 is completed when the models have run.
+Two Murphi models, run by ``make model`` outside CI, check the protocol of
+section 4 and the bank pipeline of section 6 at the smallest sizes at which
+requests collide. Their runs, checks, decisions and counterexamples are
+given in the Gaida-DNC Protocol Models document, sections 1 to 5. Every run
+of the committed models ends with no error within five minutes.
+
+The models' decisions that bind the design are these. A core whose GETS is
+open when its stop takes an INV for the line uses the DATA_S that follows
+for one read and keeps no copy. A stop's agent invalidates shared copies
+and leaves a writeback buffer and an open GETM alone. A core keeps its
+writeback buffer after RETRY and frees it on WB_ACK or ERROR. A core
+answers a forward for a line that it no longer holds, which happens only
+after its PUTM got ERROR, with a line of zeros.
+
+Two findings are not yet carried into the RTL and the microcode, and are
+open items of the block.
+
+- A response must wait for a running context of its set only until that
+  context's directory writes are granted, not until it ends (models,
+  section 5.1). The RTL's response waits until the context ends, so a
+  request context that waits for class-0 transmit room can hold the set
+  while the acknowledgements that would free the mesh wait behind it. The
+  RTL takes responses into dispatch slots, so the receive channel keeps
+  draining until the slots are full, but with many sharers' INV_ACKs to
+  one victim line the deadlock of the model remains possible.
+- OWN_DATA_S and OWN_DATA_M at offset 6 must answer the requester with
+  ERROR (models, section 5.4). The jump table drops them and counts them in
+  BAD_MSG, so a requester whose forwarded line became uncorrectable waits
+  for ever.
+
+The pipeline model holds the bank as section 6.5 first stated it (a shadow
+register and a write buffer of four words). The bank was built with the
+write buffer looked up in cycle 3 and two entries of a whole set, so the
+model does not check the bank as built; the bank's unit bench and the
+testbench's collision cases check it instead.
 
 16. Unit interfaces
 ===================
