@@ -38,11 +38,16 @@ close $list
 read_slang -top gaida_dnc -G DIR_BANKS=$::env(DIR_BANKS) {*}$files
 set_reset_inputs {rst_n hresetn}
 
-# Registers keep the names and polarity of the RTL, constant and equal ones
-# included, so that the register-by-register checks pair every flop.
+# Registers keep the names and polarity of the RTL, so that the
+# register-by-register checks pair every flop. Kept enables would stay as
+# multiplexers and leave nothing to gate, so only the policy is set.
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
+
+# Enables become LVT clock gates of at most CLOCK_GATE_BITS flops each, so
+# that no gate needs a tree behind it. SE is tied low here and joined to
+# scan_en after the floorplan.
+set_clock_gating -cells $::env(CLOCK_GATE) -max_bits $::env(CLOCK_GATE_BITS)
 
 # Units stay grouped under their instance names, with logic optimised
 # across their borders, so that floorplan regions and reports can find them.
