@@ -379,6 +379,32 @@ def main():
     report.check(sizes and max(sizes) - min(sizes) <= 1, "clk chains balanced within one flop",
                  f"{min(sizes, default=0)} to {max(sizes, default=0)} flops, hclk chain {len(chains[-1])}")
 
+    # ----------------------------------------------------------------------
+    # Clock gate test enables
+    # ----------------------------------------------------------------------
+
+    # Every gate's SE must follow scan_en through buffers and an even count
+    # of inverters, so that shift opens every gate.
+    enabled = {}
+    todo = [(pin_net.get("scan_en"), False)]
+    seen = set()
+    while todo:
+        net, inverted = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for component, master, pin in loads.get(net, []):
+            if master.startswith("ICG") and pin == "SE":
+                enabled[component] = not inverted
+            elif pin == "A" and master.startswith(("BUF", "HB")):
+                todo.append((net_of.get((component, "Y")), inverted))
+            elif pin == "A" and master.startswith("INV"):
+                todo.append((net_of.get((component, "Y")), not inverted))
+    gates = [n for n, (m, _) in design.components.items() if m.startswith("ICG")]
+    off = [g for g in gates if not enabled.get(g)]
+    report.check(gates and not off, f"all {len(gates)} clock gates enabled by scan_en",
+                 f"{len(off)} not, such as {off[:2]}")
+
     print(f"\n{report.misses} misses")
     sys.exit(1 if report.misses else 0)
 

@@ -8,6 +8,7 @@ source flow/clock_report.tcl
 source flow/macro_taps.tcl
 load_design $::env(PLACED_DB)
 set_dont_use $::env(LAYOUT_DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
 set stem $::env(CTS_DIR)
 
 # --------------------------------------------------------------------------
@@ -17,10 +18,11 @@ set stem $::env(CTS_DIR)
 set detached [detach_macro_clocks]
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT) \
-    -sink_clustering_size $::env(CTS_CLUSTER) -max_skew $::env(CTS_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER) -sink_clustering_max_diameter $::env(CTS_DIAMETER) \
+    -max_skew $::env(CTS_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-attach_macro_clocks $detached $::env(MACRO_LEAD) $::env(MACRO_REACH)
+attach_macro_clocks $detached $::env(MACRO_LEAD) $::env(MACRO_REACH) $::env(MACRO_BUFFER) $::env(MACRO_DELAY)
 
 # The port budgets count from the mean arrival at the port registers once
 # the tree stands, so the constraints are read again.
@@ -35,7 +37,8 @@ save_stage $stem/tree
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Only ends that miss the margin are padded.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -59,17 +59,6 @@ puts "floorplan: [llength $placed] macros placed"
 
 source flow/scan_swap.tcl
 
-# The RTL names the RVT clock gate, and the tree and its gates are built in
-# LVT.
-set gates 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-        incr gates
-    }
-}
-puts "floorplan: $gates clock gates moved to LVT"
-
 # --------------------------------------------------------------------------
 # Taps and grid
 # --------------------------------------------------------------------------

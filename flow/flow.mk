@@ -2,7 +2,7 @@
 # flow.mk   Stage rules and settings of the gaida_dnc layout flow
 # --------------------------------------------------------------------------
 
-DIR_BANKS      ?= 16
+DIR_BANKS      ?= 8
 THREADS        ?= 4
 FLOW_BUILD     ?= $(or $(BUILD),build)/flow
 RTL_LIST       ?= rtl/files.f
@@ -35,9 +35,10 @@ CELL_LEF       := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a
 TAP_CELL       := TAPCELL_ASAP7_75t_L
 
 # Flops without a scan twin, latches, and flops and clock gates of the
-# slower thresholds are kept out, so every register is an LVT scan flop.
+# slower thresholds are kept out, so every register is an LVT scan flop
+# and every clock gate an LVT ICG.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
-                  SDF* ICG* *DFF*_R *DFF*_SL
+                  SDF* ICG*_R ICG*_SL *DFF*_R *DFF*_SL
 
 # Layout may size scan flops and clock gates, in LVT only.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
@@ -51,6 +52,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx*
 SYNTH_SDC      := constraints/gaida_dnc_func.sdc
 SLVT_SHARE     := 0.32
 SYNTH_KEEP     := 200
+CLOCK_GATE     := ICGx1_ASAP7_75t_L
+CLOCK_GATE_BITS := 8
 
 # floorplan
 UTILIZATION    := 0.62
@@ -66,7 +69,7 @@ M8_WIDTH       := 0.2
 STRAP_PITCH    := 10.8
 STRAP_OFFSET   := 2.7
 ROUTING_LAYERS := M2-M7
-CLOCK_LAYERS   := M4-M7
+CLOCK_LAYERS   := M5-M7
 SCAN_CHAINS    := 16
 
 # placement
@@ -76,13 +79,19 @@ MAX_FANOUT     := 24
 # clock tree: a skew limit of 0 builds no skew on purpose, and repair then
 # keeps the tree
 CORNERS        := ss ff
-CTS_BUFFERS    := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_BUFFERS    := BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_ROOT       := BUFx24_ASAP7_75t_L
 CTS_CLUSTER    := 24
+CTS_DIAMETER   := 30
 MACRO_LEAD     := 60
 MACRO_REACH    := 40
+MACRO_BUFFER   := BUFx6f_ASAP7_75t_L
+MACRO_DELAY    := 25
 CTS_SKEW       := 0
 HOLD_MARGIN    := 5
+
+# hold repair: the delay cells, which synthesis never uses
+HOLD_CELLS     := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
 LAYER_ADJUSTMENT := 0.25
@@ -120,13 +129,15 @@ PLACED_DB      := $(PLACE_DIR)/placed.odb
 PLACED_DEF     := $(PLACE_DIR)/placed.def
 CTS_DB         := $(CTS_DIR)/cts.odb
 ROUTE_DB       := $(ROUTE_DIR)/route.odb
+ECO_DB         := $(ECO_DIR)/eco.odb
 FINAL_DEF      := $(FINAL_DIR)/gaida_dnc.def
 FINAL_GDS      := $(FINAL_DIR)/gaida_dnc.gds
 
 FLOW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
     TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$(MACRO_LEF)" \
     LIB_SS="$(LIB_SS)" LIB_FF="$(LIB_FF)" MACRO_LIB="$(MACRO_LIB)" \
-    DONT_USE="$(DONT_USE)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" TAP_CELL=$(TAP_CELL) FLOW_SDC=$(FLOW_SDC) \
+    DONT_USE="$(DONT_USE)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+    TAP_CELL=$(TAP_CELL) FLOW_SDC=$(FLOW_SDC) \
     ROUTING_LAYERS=$(ROUTING_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
     STRAP_WIDTH=$(STRAP_WIDTH) STRAP_PITCH=$(STRAP_PITCH) STRAP_OFFSET=$(STRAP_OFFSET) M8_WIDTH=$(M8_WIDTH)
 
@@ -159,13 +170,13 @@ FORCE:
 synth: $(SYNTH_DIR)/done
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(FLOW_SOURCES) tools/synth.tcl $(SDC_FILES) flow/units.py FORCE
-	$(call stamp, $(DIR_BANKS) $(SYNTH_KEEP) $(SLVT_SHARE) $(DONT_USE) $(LIB_SS) $(MACRO_LIB) $(THREADS) $(TOOL_VERSIONS))
+	$(call stamp, $(DIR_BANKS) $(SYNTH_KEEP) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(SLVT_SHARE) $(DONT_USE) $(LIB_SS) $(MACRO_LIB) $(THREADS) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
 	@rm -f $@
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
 	@$(FLOW_ENV) SYNTH_DIR=$(SYNTH_DIR) RTL_LIST=$(RTL_LIST) DIR_BANKS=$(DIR_BANKS) \
-	    SYNTH_SDC=$(SYNTH_SDC) SYNTH_KEEP=$(SYNTH_KEEP) \
+	    SYNTH_SDC=$(SYNTH_SDC) SYNTH_KEEP=$(SYNTH_KEEP) CLOCK_GATE=$(CLOCK_GATE) CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
 	    $(call synthesize,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || $(call fail_log,$(SYNTH_DIR)/synth.log)
 	@$(PYTHON) flow/units.py --lef $(LEF_ALL) --netlist $(SYNTH_NETLIST) \
 	    --tsv $(SYNTH_UNITS) --text $(SYNTH_DIR)/reports/units.txt --max-slvt $(SLVT_SHARE)
@@ -252,8 +263,8 @@ $(PLACED_DB) $(PLACED_DEF): $(PLACE_DIR)/done ;
 cts: $(CTS_DIR)/done
 
 CTS_SETTINGS = CORNERS="$(CORNERS)" CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT=$(CTS_ROOT) \
-    CTS_CLUSTER=$(CTS_CLUSTER) CTS_SKEW=$(CTS_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
-    MACRO_LEAD=$(MACRO_LEAD) MACRO_REACH=$(MACRO_REACH)
+    CTS_CLUSTER=$(CTS_CLUSTER) CTS_DIAMETER=$(CTS_DIAMETER) CTS_SKEW=$(CTS_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
+    MACRO_LEAD=$(MACRO_LEAD) MACRO_REACH=$(MACRO_REACH) MACRO_BUFFER=$(MACRO_BUFFER) MACRO_DELAY=$(MACRO_DELAY)
 
 $(CTS_DIR)/inputs.sha: $(PLACED_DB) flow/setup.tcl flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl flow/macro_taps.tcl \
         $(SDC_FILES) FORCE
@@ -297,14 +308,14 @@ final: $(FINAL_DIR)/done
 
 FINAL_SETTINGS = FILL_CELLS="$(FILL_CELLS)" CORNERS="$(CORNERS)"
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) flow/setup.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
+$(FINAL_DIR)/inputs.sha: $(ECO_DB) flow/setup.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
         flow/gds_merge.py flow/picture.tcl $(SDC_FILES) FORCE
 	$(call stamp, $(FINAL_SETTINGS) $(CELL_GDS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(FINAL_DIR)/done: $(FINAL_DIR)/inputs.sha
 	@rm -f $@
 	@echo "final: $(FINAL_DIR)/final.log"
-	@$(FLOW_ENV) $(FINAL_SETTINGS) ROUTE_DB=$(ROUTE_DB) FINAL_DIR=$(FINAL_DIR) \
+	@$(FLOW_ENV) $(FINAL_SETTINGS) ROUTE_DB=$(ECO_DB) FINAL_DIR=$(FINAL_DIR) \
 	    $(call layout,flow/final.tcl,$(FINAL_DIR)/final.log) || $(call fail_log,$(FINAL_DIR)/final.log)
 	@echo "stream: $(FINAL_DIR)/stream.log"
 	@$(call stream,flow/gds_merge.py,-rd tech=$(LAYOUT_TECH) -rd lefs='$(LEF_ALL)' -rd gds='$(CELL_GDS)' \
@@ -320,18 +331,21 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL_DIR)/done ;
 # --------------------------------------------------------------------------
 
 ECO_EDITS ?=
+PORT_BUFFER    := BUFx4f_ASAP7_75t_R
 
 eco: $(ECO_DIR)/done
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(ECO_EDITS) flow/setup.tcl flow/eco.tcl flow/timing_report.tcl $(SDC_FILES) FORCE
-	$(call stamp, $(ROUTE_SETTINGS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(ROUTE_SETTINGS) $(PORT_BUFFER) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(ECO_DIR)/done: $(ECO_DIR)/inputs.sha
 	@rm -f $@
 	@echo "eco: $(ECO_DIR)/eco.log"
-	@$(FLOW_ENV) $(ROUTE_SETTINGS) ROUTE_DB=$(ROUTE_DB) ECO_DIR=$(ECO_DIR) ECO_EDITS=$(ECO_EDITS) \
+	@$(FLOW_ENV) $(ROUTE_SETTINGS) ROUTE_DB=$(ROUTE_DB) ECO_DIR=$(ECO_DIR) ECO_EDITS=$(ECO_EDITS) PORT_BUFFER=$(PORT_BUFFER) \
 	    $(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log) || $(call fail_log,$(ECO_DIR)/eco.log)
 	@touch $@
+
+$(ECO_DB): $(ECO_DIR)/done ;
 
 # --------------------------------------------------------------------------
 # Pictures

@@ -4,8 +4,7 @@
 # Run by the layout viewer in batch mode:
 #   klayout -zz -r flow/gds_merge.py -rd tech=T.lyt -rd lefs='A B' -rd gds='C D' -rd design=F.def -rd out=F.gds
 # The LEF files are given in full, because the kit's technology file finds
-# them relative to the DEF and the vias would otherwise be lost. Macros
-# without a layout keep their LEF outline and pins.
+# them relative to the DEF and the vias would otherwise be lost.
 
 import pya
 
@@ -15,13 +14,28 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = lefs.split()
 config.macro_layout_files = gds.split()
-config.macro_resolution_mode = 1
 config.read_lef_with_def = False
 
+# Standard cells come from their own layouts, which their LEF names as
+# foreign cells.
+config.macro_resolution_mode = 0
 layout = pya.Layout()
 layout.read(design, options)
-
 top = layout.top_cell()
-empty = [c.name for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()]
-print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty)} without a layout: {' '.join(sorted(empty)[:8])}")
+
+# The SRAM macros have no layout in the kit, so they keep the outline,
+# pins and obstructions of their LEF.
+empty = [c for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()]
+if empty:
+    config.macro_resolution_mode = 1
+    abstract = pya.Layout()
+    abstract.read(design, options)
+    for cell in empty:
+        cell.copy_tree(abstract.cell(cell.name))
+
+still_empty = [c.name for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()]
+print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty)} from their LEF: "
+      f"{' '.join(sorted(c.name for c in empty))}")
+if still_empty:
+    raise SystemExit(f"gds_merge: no layout for {' '.join(sorted(still_empty))}")
 layout.write(out)

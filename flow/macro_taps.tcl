@@ -6,7 +6,8 @@
 # tapped off the register tree about MACRO_LEAD ahead of the registers that
 # drive their inputs. They leave the clock nets before the tree is built,
 # since the tree builder would balance them with the registers, and join
-# the tree net nearby whose arrival comes closest to that lead.
+# the tree net nearby whose arrival comes closest to that lead, each
+# through a buffer of its own.
 
 proc macro_clock_pins {} {
     set found {}
@@ -99,21 +100,36 @@ proc launch_clock_pins {inst} {
     return [dict keys $pins]
 }
 
-proc attach_macro_clocks {detached lead reach} {
-    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+# Each macro gets a clock buffer of its own beside its tap, so that the
+# macro's 25 fF pins and their wire load neither the tap net nor the
+# registers on it. The tap is chosen for the buffer's input, one buffer
+# delay ahead of the macro's target.
+proc attach_macro_clocks {detached lead reach buffer delay} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
     set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
     set trees  {}
+    set macros {}
     foreach pair $detached {
         lassign $pair iterm root
+        dict lappend macros [[$iterm getInst] getName] $pair
+    }
+
+    set count 0
+    dict for {name pairs} $macros {
+        lassign [lindex $pairs 0] iterm root
         if {![dict exists $trees [$root getName]]} {
             dict set trees [$root getName] [tree_nets $root $corner]
         }
         set nets [dict get $trees [$root getName]]
-        lassign [iterm_point $iterm] x y
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
         set arrivals {}
-        foreach name [launch_clock_pins [$iterm getInst]] {
-            set arrival [late_arrival [get_pins $name] $corner]
+        foreach pin [launch_clock_pins [$iterm getInst]] {
+            set arrival [late_arrival [get_pins $pin] $corner]
             if {$arrival ne ""} { lappend arrivals $arrival }
         }
         set near {}
@@ -133,14 +149,27 @@ proc attach_macro_clocks {detached lead reach} {
         } else {
             set leaf [tcl::mathfunc::max {*}[lmap entry $near { lindex $entry 3 }]]
         }
-        set target [expr {$leaf - $lead}]
+        set target [expr {$leaf - $lead - $delay}]
 
         set best [lindex [lsort -real -index 0 [lmap entry $near {
             list [expr {abs([lindex $entry 3] - $target)}] {*}$entry
         }]] 0]
         lassign $best gap net nx ny arrival
-        $iterm connect $net
-        puts [format "macro_taps: %-48s registers %6.1f ps (%d), tap %6.1f ps on %s" \
-            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $leaf [llength $arrivals] $arrival [$net getName]]
+
+        # Buffer a third of the way from the tap's driver to the pin
+        set driver [odb::dbInst_create $block $master clkbuf_macro_$count]
+        set output [odb::dbNet_create $block clknet_macro_$count]
+        $output setSigType CLOCK
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $output
+        foreach pair $pairs {
+            [lindex $pair 0] connect $output
+        }
+        $driver setLocation [expr {$nx + ($x - $nx) / 3}] [expr {$ny + ($y - $ny) / 3}]
+        $driver setPlacementStatus PLACED
+        incr count
+
+        puts [format "macro_taps: %-40s registers %6.1f ps (%d), tap %6.1f ps on %s" \
+            [string map {\\ {}} $name] $leaf [llength $arrivals] $arrival [$net getName]]
     }
 }

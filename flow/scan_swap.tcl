@@ -1,5 +1,5 @@
 # --------------------------------------------------------------------------
-# scan_swap.tcl   Replace every plain flop by its scan twin
+# scan_swap.tcl   Scan twins for the flops, scan_en on the clock gates
 # --------------------------------------------------------------------------
 
 # DFFHQNx<n> becomes SDFHx<n> of the same threshold. The twin has two more
@@ -41,3 +41,33 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan_swap: $swapped flops replaced by their scan twins"
+
+# --------------------------------------------------------------------------
+# Clock gate test enables
+# --------------------------------------------------------------------------
+
+# Synthesis ties every gate's SE low. In shift each gate must be open, so
+# SE moves to scan_en, and a tie cell left with no load goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    set tie [$se getNet]
+    if {$tie eq $scan_en} continue
+    if {$tie ne "NULL"} {
+        $se disconnect
+        dict set ties [$tie getName] $tie
+    }
+    $se connect $scan_en
+    incr gates
+}
+dict for {name tie} $ties {
+    set left [$tie getITerms]
+    if {[llength $left] == 1 && [llength [$tie getBTerms]] == 0 && [[lindex $left 0] isOutputSignal]} {
+        odb::dbInst_destroy [[lindex $left 0] getInst]
+        odb::dbNet_destroy $tie
+    }
+}
+
+puts "scan_swap: $gates clock gates enabled by scan_en"
