@@ -291,6 +291,6 @@ its fix and its state.
        round robin alone or a raw scrub word each loses a write or
        overflows.
      - serious
-     - The plan's pipeline passes as specified. The bank as built looks up
-       its write buffer in cycle 3 instead, which the model does not hold.
+     - The plan's pipeline passed as first specified; the model now holds
+       the bank as built (buffer searched in cycle 3), which passes too.
      - pipeline model; bank unit bench; bench collision cases

@@ -23,16 +23,18 @@ kind of request collides. Table 1.1 gives every run of the committed models.
 =================  ========================================  ===========  ======
 Run                Size                                      States       Time
 =================  ========================================  ===========  ======
-messages_line      4 cores on 2 stops, 1 line                1,417,447    44 s
-messages_victim    2 cores, 3 lines in 1 set of 2 ways       1,570,034    74 s
-messages_sets      2 cores, 2 lines in 2 sets, 3 contexts    3,879,595    132 s
-messages_poison    2 cores, 2 lines, 1 uncorrectable error   1,532,037    57 s
-bank_pipeline      1 set of 2 ways, write buffer of 4        13,352,506   116 s
+messages_line      4 cores on 2 stops, 1 line                1,417,447    51 s
+messages_victim    2 cores, 3 lines in 1 set of 2 ways       1,570,034    70 s
+messages_sets      2 cores, 2 lines in 2 sets, 3 contexts    3,879,595    170 s
+messages_poison    2 cores, 2 lines, 1 uncorrectable error   1,532,037    55 s
+bank_pipeline      1 set of 2 ways, write buffer of 2        614,458      4 s
 =================  ========================================  ===========  ======
 
 Every run found no error and hit every cover, and the message runs proved
-their liveness property. Each checker takes about 90 s to compile (5 s for the pipeline), which the
-times above do not include.
+their liveness property. Each message checker takes about 90 s to compile
+and the pipeline checker 5 s, which the times above do not include. The
+pipeline model also passed once with two sets (17,457,356 states, 242 s),
+which is too close to the limit for the regular run.
 
 2. Message model
 ================
@@ -46,9 +48,9 @@ start offset of table 4.1 from the set's two ways (offsets 0 to 6) and runs
 the handler's directory and memory update at once, because the same-set
 hold makes a handler's directory writes atomic to every later handler of
 the set. A request waits while a context of its set is busy, and a response
-does not (decision 1). The handler's sends then leave one at a time in bundle order, each
-waiting for room in the transmit queue of its class, and the context stays
-busy until the last one has left. A request needs two free contexts and a
+does not (decision 1). The handler's sends then leave one at a time in
+bundle order, each waiting for room in the transmit queue of its class, and
+the context stays busy until the last one has left. A request needs two free contexts and a
 response one, so one context is kept for responses. A reply behind a memory
 read carries the memory value at the handler's start.
 
@@ -57,7 +59,7 @@ queue of their class only with a credit. Class-1 messages from the node are
 always sunk. Class-0 messages from the node leave through one in-order queue
 shared by all receivers, and a receiver takes the head only when it can
 answer it, so a receiver that cannot answer blocks every class-0 message
-behind it. This is the most pessimistic mesh that section 4.3 allows.
+behind it. This is a pessimistic mesh within what section 4.3 allows.
 
 A core has one of six states for each line: I, S, M, IS (GETS open), IM
 (GETM open, counting DATA_M and INV_ACK) and MI (PUTM open, line in the
@@ -79,7 +81,7 @@ Data                   every copy in S or M holds the last written value, and so
 Late read              a read whose stop was invalidated while it was open returns a
                        value that the line held while the read was open
 Memory                 memory holds the last written value while the line is invalid or
-                       shared
+                       shared, outside a set with an uncorrectable way
 Unexpected message     every message and offset that table 4.2 does not list is an
                        error (BAD_MSG), as is a message that a core or agent does not
                        expect, and a response that does not match what its busy entry
@@ -134,8 +136,11 @@ The model leaves out the following.
 - Line data flits and the line buffers, with their reserve of eight for
   messages that carry a line. A message with a line is taken as complete.
 - The sizes of the node: it has 2 or 3 contexts against 8, queues of 1 or 2
-  against 4, and 2 stops against 32. The victim and poison sizes bound the
+  against 8, and 2 stops against 32. The victim and poison sizes bound the
   open requests to 2.
+- Dispatch's eight message slots and context allocation at the prefetch
+  result. The model takes the head of each class queue and allocates its
+  context at once, which blocks more than the slots do.
 - Memory latency, which is an arbitrary delay of the parked reply.
 - The time that an INV_ACK to a core spends in the mesh: it reaches the core
   as the agent sends it. The core sinks it in every state in which it can
@@ -149,32 +154,36 @@ The model leaves out the following.
 3.1 Timing
 ----------
 
-The model follows one bank cycle by cycle. Table 3.1 gives the timing, with
-g the cycle of the grant (cycle 1 of table 6.3 of the specification).
+The model follows one bank cycle by cycle, as section 6.5 of the
+specification and the bank RTL give it. Table 3.1 gives the timing, with g
+the cycle of the grant (cycle 1 of table 6.3 of the specification).
 
 =========  =========================================================================
 Cycle      Work in the model
 =========  =========================================================================
-g          the hub grants the oldest request, none while the nearly-full flag is
-           set; the request enters the bank input register
-g + 1      cycle 2: the macro word of the request's way is read at the end of the
-           cycle; a write-back can only happen in a cycle with no request here
-g + 2      cycle 3
-g + 3      cycle 4: merge of, oldest first, the macro word, the shadow register,
-           the write-buffer entries and the result register; a read is checked,
-           a write or scrub loads the result register
-g + 4      the result register enters the write buffer at the end of the cycle
+g          The hub grants the oldest request, and none while the nearly-full flag
+           is set. The request enters the bank input register.
+g + 1      Cycle 2. The macro word of the request's way is read at the end of
+           the cycle. A write-back can only happen in a cycle with no request here.
+g + 2      Cycle 3. The newest write-buffer word of the entry replaces the macro
+           word. An entry that drains in this cycle is still in the buffer.
+g + 3      Cycle 4. The update of the write one cycle ahead replaces the word if
+           it wrote the entry. A read is checked. A write's update, or a scrub's
+           word, enters the write buffer at the end of the cycle, and a write's
+           update also stays in the result register for the next cycle.
 =========  =========================================================================
 
 A write-back takes the head of the write buffer in a cycle whose bank input
 register is empty, writes the macro and leaves the buffer at the end of that
-cycle. The shadow register holds the word for the next cycle. The
-nearly-full flag is a register, set in the cycle after one in which the
-buffer holds NEAR_FULL or more words.
+cycle. The buffer holds two entries. The nearly-full flag is a register
+loaded with the occupancy that each cycle leaves, so it is high in every
+cycle that begins with an entry in the buffer.
 
 Two requesters are modelled: a handler slot that writes and the prefetch
 that reads. Either can load a request in every cycle. A read may be a scrub,
-which corrected a bit and writes back the word that it returned.
+which corrected a bit and writes back the word that it found in cycle 3. It
+writes nothing when the write one cycle ahead wrote its entry, because that
+word is older than the write's update.
 
 3.2 Checks
 ----------
@@ -190,20 +199,21 @@ Idle macros        once no write is in the pipeline or buffer, the macros equal
                    the reference copy
 Overflow           no write enters a full write buffer
 Order              no request is granted ahead of an older one
-Progress           the bank goes at most 8 cycles in a row without a grant while a
+Progress           the bank goes at most 5 cycles in a row without a grant while a
                    request waits (with oldest first, this bounds every wait)
 =================  ===============================================================
 
-Its covers are a word drained while a request of its entry was in cycle 3,
-a write one cycle ahead of a read of its entry, a waiting write with a
-younger read behind it, a full write buffer, the nearly-full flag, and a
-request waiting the full 8 cycles.
+Its covers are a write-back while a request of its entry is in cycle 3, a
+write one cycle ahead of a read of its entry, a scrub of the entry that the
+write ahead wrote, a waiting write with a younger read behind it, a full
+write buffer, the nearly-full flag, and a request waiting the full 5
+cycles.
 
 3.3 Size
 --------
 
-The run has one set of two ways, a write buffer of 4 words with the flag at
-2, and the two requesters. An entry has two fields, A and B. At most one
+The run has one set of two ways, a write buffer of 2 entries with the flag
+at 1, and the two requesters. An entry has two fields, A and B. At most one
 write of a run stores a 1, always into A, and every other write stores 0,
 so B is always 0 and only A is kept. A write that touches only B must still
 carry A over from the merged word, so a stale merge base is caught. A read
@@ -213,17 +223,21 @@ one of the two writes the tracked one.
 3.4 What it leaves out
 ----------------------
 
-The model leaves out the configuration requester and the second slot (two
-of four requesters), a second set (which doubled the run past the limit;
-the set compare is the same as the way compare), tags, hit and victim
-selection, the SEC-DED code itself, uncorrectable ways, raw accesses and the
-error counters.
+The model leaves out the configuration requester with its raw accesses and
+the second slot (two of four requesters), the initial walk, tags, hit and
+victim selection, the SEC-DED code itself, uncorrectable ways and the error
+counters. A buffer entry holds one way, where the bank's entry holds the
+set with a write bit for each way. Each request inserts at most one entry
+in both, so the occupancy is the same, but a write that also scrubs the
+other way of its set is left out. The regular run has one set, because two
+sets take 242 s. The set compare is the same as the way compare.
 
 4. Decisions
 ============
 
 The specification does not state the following, so the models decide them.
-Table 4.1 gives each decision and where it is needed.
+Decisions 11 to 14 follow the bank RTL where section 6.5 leaves the timing
+open. Table 4.1 gives each decision and where it is needed.
 
 ===  ================================================================  ==========
 No.  Decision                                                          Needed by
@@ -251,17 +265,18 @@ No.  Decision                                                          Needed by
 9    The victim handler sends RETRY before its INVs or RECALL.         2.1
 10   Dispatch may take a request or a response first. No order         2.1
      between them is needed.
-11   A write's merged word is in the result register for the cycle     5.6
-     after its cycle 4 and enters the write buffer at the end of that
-     cycle.
+11   A write's update enters the write buffer at the end of its cycle  5.6
+     4 and stays in the result register for the next cycle, where the
+     request one cycle behind takes it in its own cycle 4.
 12   A word leaves the write buffer at the end of the cycle in which   5.6
-     it is written back. The shadow register holds it for the next
-     cycle, so one word is enough.
-13   The write buffer holds 4 words. The registered nearly-full flag   5.6
-     is set in the cycle after one with 2 or more, and the hub grants
-     the bank nothing in every cycle in which it is set. The depth
-     must be at least the threshold plus 2.
-14   A scrub writes back its merged word through the path of a write.  5.6
+     it is written back, so a request that searches the buffer in
+     that cycle still finds it.
+13   The nearly-full flag register is loaded with the occupancy that   5.6
+     each cycle leaves (one entry or more), and the hub grants the
+     bank nothing in a cycle in which it is high. Loaded from the
+     occupancy at the start of the cycle, two entries overflow.
+14   A scrub writes back the word that it found in cycle 3, and        5.6
+     nothing when the write one cycle ahead wrote the same entry.
 ===  ================================================================  ==========
 
 5. Counterexamples
@@ -279,14 +294,16 @@ the victim size deadlocks after 130,560 states. Table 5.1 gives the trace.
 ====  ====================================================================
 Step  Event
 ====  ====================================================================
-1     Lines A and B fill both ways of the set. A is shared by stops 0 and 1.
+1     Lines A and B fill both ways of the set. A is shared by stops 0 and
+      1, and B is owned by S1.0.
 2     GETS C misses with both ways valid (offset 4). The handler sends
       RETRY and INV A to stops 1 and 0, answered to the node, and A is busy.
 3     Stop 1 answers. Its INV_ACK A fills the class-1 receive queue.
 4     INV A for stop 0 fills the class-0 transmit queue. The agent cannot
       take it without a class-1 receive credit.
-5     A request for B on the same set starts and must send a class-0
-      message. It waits for transmit room, and its context holds the set.
+5     GETS B from S0.0 finds B owned (offset 2). Its handler must send
+      FWD_GETS (class 0) and waits for transmit room, so its context holds
+      the set.
 6     INV_ACK A waits for that context to end. Nothing can move.
 ====  ====================================================================
 
@@ -321,9 +338,11 @@ model_late_inv.
 -----------------------------------------
 
 An agent that takes an INV at a stop whose core holds the line in its
-writeback buffer as an error fails after 53,053 states. A core in M sends PUTM and, before the RETRY for it, answers FWD_GETS from
-its buffer. The node writes memory and makes the line shared by both stops.
-A GETM from a third core then sends INV to the old owner's stop. The
+writeback buffer as an error fails after 53,053 states. A core in M sends
+PUTM while a FWD_GETS for the line is on its way. The PUTM finds the entry
+busy and gets RETRY, and the core answers the FWD_GETS from its buffer. The
+node writes memory and makes the line shared by both stops. A GETM from a
+third core then sends INV to the old owner's stop. The
 protocol is correct here, because the retried PUTM finds the line owned by
 another core and is dropped as stale. The agent must leave the buffer alone
 (decision 3). The testbench case is model_writeback_forward.
@@ -353,38 +372,39 @@ model_poison_writeback.
 5.6 Bank pipeline
 -----------------
 
-The pipeline as specified, with decisions 11 to 14, passes. Each mechanism
-of section 6.5 of the specification is needed, and each decision is the one
-that works: every change in table 5.3 fails. The cycles are those of table
-3.1, with the write granted in cycle g.
+The bank as section 6.5 of the specification states it, with decisions 11
+to 14, passes. Each of its mechanisms is needed, and each decision is the
+one that works: every change in table 5.3 fails. The cycles are those of
+table 3.1, with the write granted in cycle g.
 
 ====================  ===================================  ==========  ===========================
 Change                Fails with                           States      Testbench case
 ====================  ===================================  ==========  ===========================
-No shadow register    read misses a write (read granted    1,918,716   model_shadow_drain
-                      in g + 3, write drained in g + 5)
-No result merge       read misses a write (read granted    326,473     model_result_forward
+No buffer search      read misses a write (read granted    73,367      model_drain_cycle3
+                      in g + 2)
+No update ahead       read misses a write (read granted    145,793     model_result_forward
                       in g + 1)
-Early pop             read misses a write (read granted    446,430     model_drain_merge
-                      in g + 2, write drained in g + 5)
-Depth 3, flag at 2    write buffer overflow                3,601,937   model_write_buffer_full
-Flag ignored          write buffer overflow                404,542     model_write_buffer_full
-Round robin only      younger request granted first (a     685,165     model_oldest_first
+Search in cycle 4     read misses a write (read granted    77,728      model_drain_cycle3
+                      in g + 2, write drained in g + 4)
+Late flag             write buffer overflow                491,642     model_write_buffer_full
+Flag ignored          write buffer overflow                773         model_write_buffer_full
+Round robin only      younger request granted first (a     52,952      model_oldest_first
                       write waits while the flag is set,
                       a read arrives behind it)
-Raw scrub word        macros differ from the reference     640,776     model_scrub_merge
-                      when idle
-Progress bound 7      bank without a grant for 8 cycles    5,337,052   model_write_buffer_full
+Scrub behind write    macros differ from the reference     342,805     model_scrub_merge
+                      when idle (scrub granted in g + 1)
+Progress bound 4      bank without a grant for 5 cycles    562,751     model_write_buffer_full
 ====================  ===================================  ==========  ===========================
 
-An early pop takes the word out of the write buffer at the start of its
-write-back cycle instead of the end. A raw scrub word is the corrected macro
-word instead of the merged one.
+A search in cycle 4 misses an entry that drained at the end of the
+request's cycle 3, after its macro read. A late flag is loaded from the
+occupancy at the start of the cycle. A scrub behind a write writes its
+cycle-3 word although the write one cycle ahead wrote the entry.
 
-A write stream at the full rate drives the buffer to the threshold plus 2
-words, because the flag takes a cycle to register and a cycle to reach the
-grant, and the writes already granted keep arriving. The flag then stays up
-until the buffer is below the threshold again, which takes 8 cycles.
+A write stream at the full rate fills both entries. The first update sets
+the flag for the next cycle, and the three writes already granted arrive
+while the buffer drains one entry a cycle. The flag then stays high until
+the buffer is empty, which takes 5 cycles.
 
 6. Running
 ==========
@@ -395,3 +415,8 @@ exits with status 0, prints "No error found" and a state count, and ends
 within 300 s. A size that names a constant missing from its model is an
 error. With ``make -j4`` the checkers compile in parallel, while the runs
 stay serial. The summary lists each run with its state count and time.
+
+The state counts repeat exactly from run to run. The times of table 1.1 are
+from a serial run and grow with the load of the machine. Over three full
+runs, serial and under ``make -j4``, messages_sets took 132 s to 170 s and
+every other run at most 94 s.

@@ -844,11 +844,14 @@ open items of the block.
   BAD_MSG, so a requester whose forwarded line became uncorrectable waits
   for ever.
 
-The pipeline model holds the bank as section 6.5 first stated it (a shadow
-register and a write buffer of four words). The bank was built with the
-write buffer looked up in cycle 3 and two entries of a whole set, so the
-model does not check the bank as built; the bank's unit bench and the
-testbench's collision cases check it instead.
+The pipeline model holds the bank as section 6.5 now states it, with the
+timing that the text leaves open taken from the bank as built: a two-entry
+write buffer searched in cycle 3, the update of the write one cycle ahead
+merged in cycle 4, an update that stays in the result register for the
+cycle after its cycle 4, and the nearly-full flag loaded with the
+occupancy that each cycle leaves. It holds one set, two of the four
+requesters and buffer entries of one way, so a write that also scrubs the
+other way is not modelled.
 
 16. Unit interfaces
 ===================

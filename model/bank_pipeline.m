@@ -8,9 +8,9 @@
 
 const
   SETS        : 1;
-  WB_DEPTH    : 4;
-  NEAR_FULL   : 2;
-  MAX_STALL   : 8;
+  WB_DEPTH    : 2;
+  NEAR_FULL   : 1;
+  MAX_STALL   : 5;
 
   WAYS        : 2;
   REQUESTERS  : 2;
@@ -30,9 +30,10 @@ type
   Word      : 0 .. 1;
   SetWords  : array [Way] of Word;
 
-  -- SCRUB is a read that corrected a bit and writes back what it returned
+  -- SCRUB is a read that corrected a bit and writes back the word it found
   Kind : enum { READ, SCRUB, WRITE };
 
+  -- word is the macro word in cycle 3 and the word found there in cycle 4
   Request : record
     valid   : boolean;
     kind    : Kind;
@@ -41,7 +42,7 @@ type
     write_a : boolean;
     data    : Word;
     expect  : Word;
-    macro   : Word;
+    word    : Word;
   end;
 
   Update : record
@@ -69,13 +70,13 @@ var
   near_full  : boolean;
 
   -- stageN holds a request in its cycle N, stage2 being the bank input
-  -- register. The macro word is taken at the end of cycle 2.
+  -- register. The macro word is taken at the end of cycle 2. result holds
+  -- the update of the write that was in cycle 4 in the last cycle.
   stage2     : Request;
   stage3     : Request;
   stage4     : Request;
   result     : Update;
   wb         : Buffer;
-  shadow     : Update;
   macro      : array [SetIndex] of SetWords;
   reference  : array [SetIndex] of SetWords;
 
@@ -105,18 +106,15 @@ begin
 end;
 
 -- ===========================================================================
--- Merge at cycle 4
+-- Merge
 -- ===========================================================================
 
--- Oldest first: the macro word, the word drained last cycle, the write
--- buffer, then the write one cycle ahead in the result register.
-function merged(q : Request) : Word;
+-- Cycle 3: the newest write-buffer word of the entry, else the macro word.
+-- An entry that drains in this cycle is still in the buffer.
+function found(q : Request) : Word;
 var w : Word;
 begin
-  w := q.macro;
-  if shadow.valid & shadow.set = q.set & shadow.way = q.way then
-    w := shadow.word;
-  end;
+  w := q.word;
   for i : 0 .. WB_DEPTH - 1 do
     if i < wb.count then
       if wb.entry[i].set = q.set & wb.entry[i].way = q.way then
@@ -124,10 +122,13 @@ begin
       end;
     end;
   end;
-  if result.valid & result.set = q.set & result.way = q.way then
-    w := result.word;
-  end;
   return w;
+end;
+
+-- Cycle 4: the update of the write one cycle ahead, if it wrote the entry
+function ahead(q : Request) : boolean;
+begin
+  return result.valid & result.set = q.set & result.way = q.way;
 end;
 
 function masked(old : Word; q : Request) : Word;
@@ -159,7 +160,9 @@ end;
 procedure clock(load0 : Request; load1 : Request);
 var g : 0 .. REQUESTERS;
 var drain : Update;
+var insert : Update;
 var word : Word;
+var word3 : Word;
 var next_result : Update;
 var next_stage2 : Request;
 var near : boolean;
@@ -169,27 +172,45 @@ begin
   clear_update(drain);
   if !stage2.valid & wb.count > 0 then
     drain := wb.entry[0];
+    cover "drain while a request of its entry is in cycle 3"
+      stage3.valid & stage3.set = drain.set & stage3.way = drain.way;
   end;
 
-  -- cycle 4: merge, check, and load the result register
+  -- cycle 4: merge, check, insert into the write buffer
+  clear_update(insert);
   clear_update(next_result);
   if stage4.valid then
-    word := merged(stage4);
+    if ahead(stage4) then
+      word := result.word;
+    else
+      word := stage4.word;
+    end;
     switch stage4.kind
       case READ:
         assert word = stage4.expect "read misses a write granted before it";
       case SCRUB:
         assert word = stage4.expect "read misses a write granted before it";
-        next_result.valid := true;
-        next_result.set := stage4.set;
-        next_result.way := stage4.way;
-        next_result.word := word;
+        -- The word found in cycle 3 is older than the update of a write one
+        -- cycle ahead, so the scrub of that entry is dropped.
+        cover "scrub of the entry that the write ahead wrote" ahead(stage4);
+        if !ahead(stage4) then
+          insert.valid := true;
+          insert.set := stage4.set;
+          insert.way := stage4.way;
+          insert.word := stage4.word;
+        end;
       case WRITE:
-        next_result.valid := true;
-        next_result.set := stage4.set;
-        next_result.way := stage4.way;
-        next_result.word := masked(word, stage4);
+        insert.valid := true;
+        insert.set := stage4.set;
+        insert.way := stage4.way;
+        insert.word := masked(word, stage4);
+        next_result := insert;
     end;
+  end;
+
+  -- cycle 3: search of the write buffer
+  if stage3.valid then
+    word3 := found(stage3);
   end;
 
   -- cycle 1: arbitration in the hub
@@ -227,10 +248,7 @@ begin
     end;
   end;
 
-  -- nearly-full flag, registered from this cycle's occupancy
-  near := wb.count >= NEAR_FULL;
-
-  -- write buffer: drain at the head, the write one cycle ahead at the tail
+  -- write buffer: drain at the head, insert at the tail
   if drain.valid then
     for i : 0 .. WB_DEPTH - 2 do
       if i + 1 < wb.count then
@@ -241,19 +259,24 @@ begin
     undefine wb.entry[wb.count];
     macro[drain.set][drain.way] := drain.word;
   end;
-  if result.valid then
+  if insert.valid then
     assert wb.count < WB_DEPTH "write buffer overflow";
-    wb.entry[wb.count] := result;
+    wb.entry[wb.count] := insert;
     wb.count := wb.count + 1;
   end;
 
+  -- nearly-full flag, registered from the occupancy it leaves
+  near := wb.count >= NEAR_FULL;
+
   -- pipeline registers
-  shadow := drain;
   result := next_result;
   stage4 := stage3;
+  if stage4.valid then
+    stage4.word := word3;
+  end;
   stage3 := stage2;
   if stage3.valid then
-    stage3.macro := macro[stage3.set][stage3.way];
+    stage3.word := macro[stage3.set][stage3.way];
   end;
   stage2 := next_stage2;
   near_full := near;
@@ -369,7 +392,6 @@ begin
   clear_request(stage3);
   clear_request(stage4);
   clear_update(result);
-  clear_update(shadow);
   undefine wb;
   wb.count := 0;
   for s : SetIndex do
@@ -385,13 +407,8 @@ end;
 -- ===========================================================================
 
 invariant "macros hold every write once the bank is idle"
-  (!stage2.valid & !stage3.valid & !stage4.valid & !result.valid &
-   wb.count = 0) ->
+  (!stage2.valid & !stage3.valid & !stage4.valid & wb.count = 0) ->
     forall s : SetIndex do macro[s] = reference[s] end;
-
-cover "word drained while a request of its set was in cycle 3"
-  shadow.valid & stage4.valid & stage4.set = shadow.set &
-  stage4.way = shadow.way;
 
 cover "write one cycle ahead of a read of its entry"
   result.valid & stage4.valid & stage4.set = result.set &
