@@ -234,9 +234,11 @@ limit of 2.
   outstanding for each of them.
 - A core takes a class-0 message only when it can send the answer, and
   its answers are class 1.
-- A core that has sent PUTM keeps the line in a writeback buffer until
-  WB_ACK, RETRY or ERROR, and answers FWD_GETS, FWD_GETM and RECALL from
-  it. A core retries PUTM after RETRY.
+- A core that has sent PUTM keeps the line in a writeback buffer, also
+  after RETRY, and frees it on WB_ACK or ERROR. It answers FWD_GETS,
+  FWD_GETM and RECALL from it, retries PUTM after RETRY, and sends no
+  request for the line while its PUTM is open.
+- A core drops its shared copy when it sends GETM.
 - A requester of GETM waits for DATA_M and for ack_count INV_ACK messages
   before it writes. A forwarded request that reaches it meanwhile waits.
 - The agent of a stop answers every INV with one INV_ACK, whether or not
