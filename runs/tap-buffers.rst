@@ -51,4 +51,31 @@ tried on the tree alone. The tree's levels lie about 50 ps apart, so most
 taps could not move, and one jumped to a net near the root, so it was left
 out. A delay matched by the size of each macro's buffer is the next step.
 
-This layout was signed off whole, see the sign-off summary.
+Sign-off
+--------
+
+This layout was signed off whole (about 2 h 15 min at -j 4 on a shared
+machine). The verdict was SIGNOFF FAIL, with 24 checks passed. Timing
+passed in both modes at every corner, as did clocks, LVS, equivalence,
+crossings, gate-level simulation and routing. The figures below are the
+sign-off's.
+
+=================  ===============  ==============
+Mode and corner    setup WNS        hold WNS
+=================  ===============  ==============
+func SS            +39.3 ps         +15.0 ps
+func TT            +170.8 ps        +9.5 ps
+func FF            +219.6 ps        +3.6 ps
+shift SS           +6.64 ns         +15.0 ps
+shift TT           +6.74 ns         +9.5 ps
+shift FF           +6.79 ns         +3.6 ps
+=================  ===============  ==============
+
+Four checks failed. Electrical found two delay cells over the 0.32 ns
+slew limit and 12 input ports that reach logic without a buffer. IR drop
+reached 4.83% against 3%, at the line-buffer macros on the south edge,
+with the supplies fed only at the M9 pins. DRC found 306 M4 spacing
+markers that stock blocks do not have. The RTL comparison found 8 bank
+request registers that differ through bit 7 of dispatch's drop masks,
+which synthesis removed once ``set_keep_registers`` was dropped. Each
+stands in the pending list with its cause.
