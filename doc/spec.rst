@@ -756,8 +756,20 @@ clock gates are LVT, and an ICGx1 drives at most about 8 flops. The 51
 macro clock pins are tapped about 60 ps ahead of the registers that drive
 their inputs at SS, because the macros need 50 ps of hold at every corner.
 
-Signals route on M1 to M7. The grid's straps run on M8 and M9, joined to
-the M1 and M2 rails and to the macros' M4 pins by via stacks.
+As built, the tree is LVT BUFx16f and BUFx24 cells in clusters of at most
+24 sinks within 30 um, routed on M5 to M7, with the macros on the register
+tree, each macro clock pin behind a buffer of its own so that it leads its
+registers by 45 to 55 ps at SS. Synthesis gives every clock gate at most 8
+register bits. In the signed-off layout (run tap-buffers) the latest clock
+arrival at SS is 317 ps at a flop and 343 ps at a macro pin. The plan's own
+H-tree through the hub is not built.
+
+Signals route on M2 to M7 and clocks on M5 to M7. The grid's straps run on
+M8 and M9, 1.6 um wide on a pitch of 10.8 um for each net, joined to the
+M1 and M2 rails and to the macros' M4 pins by via stacks. The static drop
+analysis feeds the grid only at its pins on the die edge, because the top
+level's feed points over the block are not yet given, and with them the
+drop is 4.8% against the 3% limit.
 
 12. Timing budgets
 ==================
