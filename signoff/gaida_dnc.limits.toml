@@ -113,3 +113,13 @@ load_ff    = 5
 [[goal]]
 figure = "bench_request_interval"
 max    = 2.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# Die 215.95 x 257.31 um (core 211.63 x 252.99 um, aspect 1.195) from the
+# 62% starting utilization; the bound leaves room for grid rounding only.
+[[goal]]
+figure = "die_area_um2"
+max    = 55570
