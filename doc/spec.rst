@@ -748,21 +748,20 @@ placed densities drift from table 10.2.
 11. Clock tree and power grid
 =============================
 
-The clock enters at the centre of the north edge and runs down the centre
-stripe to an H-tree at the hub, which reaches each column pair and then
-each bank channel. Every flop and macro clock pin is at most 380 ps from
-the ``clk`` pin at SS, and the design target is 340 ps. The tree and the
-clock gates are LVT, and an ICGx1 drives at most about 8 flops. The 51
-macro clock pins are tapped about 60 ps ahead of the registers that drive
-their inputs at SS, because the macros need 50 ps of hold at every corner.
+The clock enters at the centre of the north edge. The tree is built by
+the layout flow's clock-tree stage from LVT BUFx24 and BUFx16f cells, with
+the BUFx24 at the root, in clusters of at most 24 sinks within 30 um, and
+is routed on M5 to M7. Every flop and macro clock pin is at most 380 ps
+from the ``clk`` pin at SS, and the design target is 340 ps. Synthesis
+gives every clock gate (ICGx1, LVT) at most 8 register bits, and the tree
+balances the gated and ungated branches together.
 
-As built, the tree is LVT BUFx16f and BUFx24 cells in clusters of at most
-24 sinks within 30 um, routed on M5 to M7, with the macros on the register
-tree, each macro clock pin behind a buffer of its own so that it leads its
-registers by 45 to 55 ps at SS. Synthesis gives every clock gate at most 8
-register bits. In the signed-off layout (run tap-buffers) the latest clock
-arrival at SS is 317 ps at a flop and 343 ps at a macro pin. The plan's own
-H-tree through the hub is not built.
+The macros hang on the register tree, each macro clock pin behind a
+buffer of its own, so that it leads the registers that drive its inputs
+by 45 to 55 ps at SS, because the macros need 50 ps of hold at every
+corner. In the tap-buffers layout the latest clock arrival at SS is 317 ps
+at a flop and 343 ps at a macro pin. The ``hclk`` tree is built the same
+way and reaches its flops in 74 to 95 ps at SS.
 
 Signals route on M2 to M7 and clocks on M5 to M7. The grid's straps run on
 M8 and M9, 1.6 um wide on a pitch of 10.8 um for each net, joined to the
