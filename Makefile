@@ -58,17 +58,23 @@ ci:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_FROM   ?= $(FINAL_DIR)
+VIEW_CORNERS := ss tt ff
+LIB_TT       := $(call cell_libs,TT)
 
 .PHONY: views
 
-# GDS, netlist and SPEF of the routed block, its LEF abstract, SDC, and a
-# Liberty model for each corner written in a run of its own
-views: final
-	mkdir -p $(VIEWS_DIR)
-	for corner in ss ff; do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DIR)/gaida_dnc.odb \
-	    FINAL_SPEF=$(FINAL_DIR)/gaida_dnc.spef \
-	    $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
+# Each corner is written in a session of its own. A folder other than the
+# flow's own final stage is taken as it stands.
+views: $(if $(filter $(FINAL_DIR),$(VIEWS_FROM)),final)
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in ss) libs="$(LIB_SS)" ;; tt) libs="$(LIB_TT)" ;; ff) libs="$(LIB_FF)" ;; esac; \
+	  echo "views $$corner: $(VIEWS_DIR)/views_$$corner.log"; \
+	  $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_DB=$(VIEWS_FROM)/gaida_dnc.odb VIEWS_SPEF=$(VIEWS_FROM)/gaida_dnc.spef \
+	    $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || $(call fail_log,$(VIEWS_DIR)/views_$$corner.log); \
 	done
-	cp $(FINAL_DIR)/gaida_dnc.gds $(FINAL_DIR)/gaida_dnc.v $(FINAL_DIR)/gaida_dnc.spef $(VIEWS_DIR)/
+	@cp $(VIEWS_FROM)/gaida_dnc.gds $(VIEWS_FROM)/gaida_dnc.v $(VIEWS_FROM)/gaida_dnc.spef $(VIEWS_DIR)/
+	@$(MAKE) --no-print-directory check-view-pins VIEWS_DIR=$(VIEWS_DIR)

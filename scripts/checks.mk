@@ -44,19 +44,30 @@ $(CHECK_CELLS): $(CELL_MODELS)
 	@for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@
 
 # --------------------------------------------------------------------------
-# Request and return timing of every bank
+# Directory read pipeline of every bank
 # --------------------------------------------------------------------------
 
 BANK_DIR ?= $(CHECK_BUILD)/bank_timing
+RUN_NAME ?= release
+
+.PHONY: e2 e3 drawing check-view-pins
 
 check-bank-timing:
 	@mkdir -p $(BANK_DIR)
 	@echo "bank timing: $(CHECK_NETLIST), log in $(BANK_DIR)/timer.log"
 	@$(PYTHON) scripts/bank_places.py --def $(CHECK_DEF) --out $(BANK_DIR)/places.tsv
+	@rm -f $(BANK_DIR)/report.txt $(BANK_DIR)/slacks.tsv
 	@$(TIMER_ENV) CHECK_PLACES=$(BANK_DIR)/places.tsv CHECK_REPORT=$(BANK_DIR)/report.txt \
+	    CHECK_SLACKS=$(BANK_DIR)/slacks.tsv \
 	    $(TIMER) scripts/bank_timing.tcl > $(BANK_DIR)/timer.log 2>&1; \
-	    status=$$?; cat $(BANK_DIR)/report.txt 2>/dev/null; \
+	    status=$$?; \
+	    { echo "E2 directory read latency, run $(RUN_NAME)"; \
+	      echo "Written by scripts/bank_timing.tcl (make e2) from $(CHECK_NETLIST)"; echo; \
+	      cat $(BANK_DIR)/report.txt 2>/dev/null; } > $(BANK_DIR)/e2_bank_latency.txt; \
+	    cat $(BANK_DIR)/report.txt 2>/dev/null || tail -20 $(BANK_DIR)/timer.log; \
 	    [ $$status = 0 ] && grep -q '^BANK TIMING PASS' $(BANK_DIR)/report.txt
+
+e2: check-bank-timing
 
 # --------------------------------------------------------------------------
 # Clock insertion delay
@@ -64,14 +75,85 @@ check-bank-timing:
 
 INSERTION_DIR ?= $(CHECK_BUILD)/insertion
 
+# Each corner is timed in a session of its own. The limit is judged at SS.
 check-insertion:
 	@mkdir -p $(INSERTION_DIR)
-	@echo "insertion delay: $(CHECK_NETLIST), log in $(INSERTION_DIR)/timer.log"
-	@$(TIMER_ENV) CHECK_REPORT=$(INSERTION_DIR)/report.txt CHECK_INSERTION_LIMIT=$(INSERTION_LIMIT) \
-	    CHECK_LIMITED_CLOCKS=clk CHECK_MACROS="$(MACROS)" \
-	    $(TIMER) scripts/insertion.tcl > $(INSERTION_DIR)/timer.log 2>&1; \
-	    status=$$?; cat $(INSERTION_DIR)/report.txt 2>/dev/null; \
-	    [ $$status = 0 ] && grep -q '^INSERTION PASS' $(INSERTION_DIR)/report.txt
+	@rm -f $(INSERTION_DIR)/ss.tsv $(INSERTION_DIR)/ff.tsv
+	@status=0; \
+	for corner in ss ff; do \
+	  limit=$$([ $$corner = ss ] && echo $(INSERTION_LIMIT) || echo none); \
+	  echo "insertion delay at $$corner: $(CHECK_NETLIST), log in $(INSERTION_DIR)/timer_$$corner.log"; \
+	  $(TIMER_ENV) LIB_FF="$(LIB_FF)" CHECK_CORNER=$$corner CHECK_REPORT=$(INSERTION_DIR)/report_$$corner.txt \
+	    CHECK_TABLE=$(INSERTION_DIR)/$$corner.tsv CHECK_INSERTION_LIMIT=$$limit \
+	    CHECK_LIMITED_CLOCKS="clk hclk" CHECK_MACROS="$(MACROS)" \
+	    $(TIMER) scripts/insertion.tcl > $(INSERTION_DIR)/timer_$$corner.log 2>&1 || status=1; \
+	  grep -h '^  \|^INSERTION' $(INSERTION_DIR)/report_$$corner.txt 2>/dev/null || tail -20 $(INSERTION_DIR)/timer_$$corner.log; \
+	done; \
+	$(PYTHON) scripts/e3_table.py --ss $(INSERTION_DIR)/ss.tsv --ff $(INSERTION_DIR)/ff.tsv --limit $(INSERTION_LIMIT) \
+	    --title "E3 clock insertion delay, run $(RUN_NAME)" --source $(CHECK_NETLIST) \
+	    --out $(INSERTION_DIR)/e3_insertion.txt || status=1; \
+	cat $(INSERTION_DIR)/e3_insertion.txt 2>/dev/null; exit $$status
+
+e3: check-insertion
+
+# --------------------------------------------------------------------------
+# Bank placement drawing
+# --------------------------------------------------------------------------
+
+DRAWING       ?= $(CHECK_BUILD)/bank_placement.png
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The slacks come from the last e2 run on the same layout.
+drawing:
+	@test -f $(BANK_DIR)/slacks.tsv || { echo "drawing: no $(BANK_DIR)/slacks.tsv, run make e2 first"; exit 1; }
+	@$(LAYOUT_PYTHON) -B scripts/bank_drawing.py --def $(CHECK_DEF) --lef $(MACRO_LEF) --slacks $(BANK_DIR)/slacks.tsv \
+	    --title "Gaida-DNC bank placement, run $(RUN_NAME)" --out $(DRAWING)
+	@echo "drawing: $(DRAWING)"
+
+# --------------------------------------------------------------------------
+# Pins of the hand-off views
+# --------------------------------------------------------------------------
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_LEF  ?= $(VIEWS_DIR)/gaida_dnc.lef
+VIEW_LIBS ?= $(wildcard $(VIEWS_DIR)/gaida_dnc_*.lib)
+RTL_PORTS := $(CHECK_BUILD)/rtl_ports.txt
+
+# The RTL is elaborated with the macros' models only to list the top's ports.
+$(RTL_PORTS): $(RTL_LIST) $(FLOW_SOURCES) $(MODEL_FILES)
+	@mkdir -p $(@D)
+	@yosys -q -p "read_slang --ignore-assertions -G DIR_BANKS=$(DIR_BANKS) --top gaida_dnc $(FLOW_SOURCES) $(MODEL_FILES); \
+	    tee -q -o $@.new portlist gaida_dnc" && mv $@.new $@
+
+check-view-pins: $(RTL_PORTS)
+	@test -n "$(VIEW_LIBS)" || { echo "VIEW PINS FAIL: no Liberty models in $(VIEWS_DIR)"; exit 1; }
+	@$(PYTHON) scripts/view_pins.py --ports $(RTL_PORTS) --lef $(VIEW_LEF) --lib $(VIEW_LIBS)
+
+# --------------------------------------------------------------------------
+# SS model against flat routed timing, and the pin map
+# --------------------------------------------------------------------------
+
+ARC_DIR ?= $(CHECK_BUILD)/view_arcs
+
+.PHONY: view-arcs pin-map
+
+view-arcs: $(RTL_PORTS)
+	@mkdir -p $(ARC_DIR)
+	@test -f $(VIEWS_DIR)/gaida_dnc_ss.lib || { echo "view-arcs: no $(VIEWS_DIR)/gaida_dnc_ss.lib, run make views first"; exit 1; }
+	@$(PYTHON) scripts/model_wrapper.py --ports $(RTL_PORTS) --out $(ARC_DIR)/model_top.v
+	@echo "port arcs: flat and model sessions, logs in $(ARC_DIR)"
+	@ARC_LIBS="$(LIB_SS)" MACRO_LIB="$(MACRO_LIB)" ARC_NETLIST=$(CHECK_NETLIST) ARC_TOP=gaida_dnc \
+	    ARC_SPEF=$(CHECK_SPEF) ARC_SDC=$(CHECK_SDC) ARC_TABLE=$(ARC_DIR)/flat.tsv \
+	    $(TIMER) scripts/view_arcs.tcl > $(ARC_DIR)/flat.log 2>&1 || { tail -20 $(ARC_DIR)/flat.log; exit 1; }
+	@ARC_LIBS="$(VIEWS_DIR)/gaida_dnc_ss.lib" MACRO_LIB="$(MACRO_LIB)" ARC_NETLIST=$(ARC_DIR)/model_top.v \
+	    ARC_TOP=gaida_dnc_model ARC_SPEF= ARC_SDC=$(CHECK_SDC) ARC_TABLE=$(ARC_DIR)/model.tsv \
+	    $(TIMER) scripts/view_arcs.tcl > $(ARC_DIR)/model.log 2>&1 || { tail -20 $(ARC_DIR)/model.log; exit 1; }
+	@$(PYTHON) scripts/arc_table.py --flat $(ARC_DIR)/flat.tsv --model $(ARC_DIR)/model.tsv --run $(RUN_NAME) \
+	    --out $(ARC_DIR)/arcs.rst
+
+pin-map:
+	@mkdir -p $(CHECK_BUILD)
+	@$(PYTHON) scripts/pin_map.py --def $(CHECK_DEF) --run $(RUN_NAME) --out $(CHECK_BUILD)/pin_map.rst
 
 # --------------------------------------------------------------------------
 # Utilization, aspect ratio and SLVT share
@@ -137,7 +219,7 @@ define refused
 endef
 
 REFUSALS := refuse-bank-cut refuse-bank-slow refuse-insertion refuse-outline-tall refuse-outline-slvt \
-            refuse-scan-broken refuse-reset-removed refuse-equiv
+            refuse-scan-broken refuse-reset-removed refuse-equiv refuse-view-pins
 
 .PHONY: $(REFUSALS)
 
@@ -180,3 +262,10 @@ refuse-equiv:
 	@$(PYTHON) tests/checks/tie_pin.py --netlist $(REFUSAL_EQUIV_NETLIST) --instance 'u_ahb.ahb_hreadyout$$' --pin D \
 	    --out $(REFUSAL_DIR)/equiv_tied/gaida_dnc.v
 	$(call refused,equiv_tied,check-equiv EQUIV_NETLIST=$(REFUSAL_DIR)/equiv_tied/gaida_dnc.v EQUIV_DIR=$(REFUSAL_DIR)/equiv_tied/run,EQUIVALENCE FAIL: the netlist differs)
+
+# A copy of the built LEF without one signal pin
+refuse-view-pins:
+	@mkdir -p $(REFUSAL_DIR)/view_pins
+	@test -f $(VIEW_LEF) || { echo "refusal view_pins: no $(VIEW_LEF), run make views first"; exit 1; }
+	@sed '/^  PIN mc_cmd_valid$$/,/^  END mc_cmd_valid$$/d' $(VIEW_LEF) > $(REFUSAL_DIR)/view_pins/gaida_dnc.lef
+	$(call refused,view_pins,check-view-pins VIEW_LEF=$(REFUSAL_DIR)/view_pins/gaida_dnc.lef,missing from the view .1.: mc_cmd_valid)

@@ -1,11 +1,17 @@
 # --------------------------------------------------------------------------
-# insertion.tcl   Clock insertion delay to macros and flops at SS
+# insertion.tcl   Clock insertion delay to macros and flops, one corner
 # --------------------------------------------------------------------------
 
+# The loader reads the libraries named in LIB_SS. A fast-corner session
+# hands it the FF set, so that only one corner is ever loaded.
+set corner $::env(CHECK_CORNER)
+if {$corner eq "ff"} {
+    set ::env(LIB_SS) $::env(LIB_FF)
+}
 source scripts/routed_load.tcl
 
 set limit $::env(CHECK_INSERTION_LIMIT)
-set limited_clocks $::env(CHECK_LIMITED_CLOCKS)
+set limited_clocks [expr {$limit eq "none" ? {} : $::env(CHECK_LIMITED_CLOCKS)}]
 
 # {early late} of the rising edge of clock at the pin, derates included;
 # empty where the clock does not reach it
@@ -21,6 +27,7 @@ proc rise_arrival {pin clock} {
 
 set failures {}
 set rows {}
+set table {}
 
 # --------------------------------------------------------------------------
 # Macro clock pins
@@ -53,6 +60,8 @@ foreach macro [lsort -command {apply {{a b} {string compare [plain_name $a] [pla
             continue
         }
         lappend rows [list [plain_name $pin] clk {*}$arrival]
+        lappend table [list macro [plain_name $macro] $master [get_property $pin lib_pin_name] clk 1 {*}$arrival \
+            [plain_name $pin] [plain_name $pin] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]]
     }
 }
 
@@ -67,6 +76,8 @@ foreach clock {clk hclk} {
     set low 1e30
     set high -1e30
     set latest ""
+    set earliest ""
+    set sum 0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[dict exists $macro_names [plain_name [get_cells -of_objects $pin]]]} continue
         set arrival [rise_arrival $pin $clock]
@@ -76,7 +87,11 @@ foreach clock {clk hclk} {
         }
         lassign $arrival early late
         incr found
-        set low [expr {min($low, $early)}]
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        if {$early < $low} {
+            set low $early
+            set earliest [plain_name $pin]
+        }
         if {$late > $high} {
             set high $late
             set latest [plain_name $pin]
@@ -90,14 +105,24 @@ foreach clock {clk hclk} {
         continue
     }
     lappend rows [list "flops ($found), latest $latest" $clock $low $high]
+    lappend table [list flops flops - - $clock $found $low $high $earliest $latest [expr {$sum / $found}]]
 }
 
 # --------------------------------------------------------------------------
 # Table
 # --------------------------------------------------------------------------
 
+set rows_out [open $::env(CHECK_TABLE) w]
+puts $rows_out "kind\tinstance\tmaster\tpin\tclock\tcount\tmin_ps\tmax_ps\tmin_at\tmax_at\tmean_ps"
+foreach row $table {
+    lassign $row kind instance master pin clock count early late first last mean
+    puts $rows_out [format "%s\t%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f" \
+        $kind $instance $master $pin $clock $count $early $late $first $last $mean]
+}
+close $rows_out
+
 say ""
-say "clock insertion delay from the clock port, SS, propagated, with parasitics and derates"
+say "clock insertion delay from the clock port, [string toupper $corner], propagated, with parasitics and derates"
 say [format "%-64s %-5s %8s %8s  %s" "clock pin" clock "min ps" "max ps" verdict]
 foreach row $rows {
     lassign $row name clock early late
@@ -115,9 +140,13 @@ foreach row $rows {
 say ""
 if {[llength $failures]} {
     foreach failure $failures { say "  $failure" }
-    say "INSERTION FAIL: [llength $failures] misses (limit $limit ps on $limited_clocks)"
+    say "INSERTION FAIL: [llength $failures] misses at [string toupper $corner] (limit $limit ps on $limited_clocks)"
     close $::report
     exit 1
 }
-say "INSERTION PASS: every $limited_clocks clock pin at or below $limit ps"
+if {[llength $limited_clocks]} {
+    say "INSERTION PASS: every $limited_clocks clock pin at or below $limit ps at [string toupper $corner]"
+} else {
+    say "INSERTION PASS: every clock pin reached at [string toupper $corner], no limit at this corner"
+}
 close $::report
