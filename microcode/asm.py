@@ -465,7 +465,7 @@ class Program:
         for flag in flags - {"alloc", "noprefetch"}:
             raise AsmError(f"'{flag}' is not a handler option")
         if any(not 0 <= offset < OFFSETS for offset in drops):
-            raise AsmError("a dropped start must be an offset from 0 to 7")
+            raise AsmError(f"a dropped start must be an offset from 0 to {OFFSETS - 1}")
         if drops and "noprefetch" in flags:
             raise AsmError("a handler without prefetch has no state to drop on")
         if opcode >= TABLE_SIZE:

@@ -170,8 +170,12 @@ putm_stale:
 ; A response that finds its line in any state but busy is a protocol
 ; error. Its jump-table entry marks those starts, so dispatch drops the
 ; message and counts it in BAD_MSG without starting a handler.
+;
+; An owner's data that finds the set uncorrectable is not an error: the
+; entry was lost after the forward left. The requester gets ERROR, because
+; it waits for the line, and the data is dropped with the buffer.
 
-.handler OWN_DATA_S OWN_DATA_S base=0x060 drop=0,1,2,4,5,6
+.handler OWN_DATA_S OWN_DATA_S base=0x060 drop=0,1,2,4,5
 
 ; The owner's data goes to memory and to the requester, and both share
 .start 3
@@ -179,12 +183,20 @@ putm_stale:
       | mwr
         send  type=DATA_S to=req data end
 
-.handler OWN_DATA_M OWN_DATA_M base=0x080 drop=0,1,2,4,5,6
+; Uncorrectable
+.start 6
+        send  type=ERROR to=req end
+
+.handler OWN_DATA_M OWN_DATA_M base=0x080 drop=0,1,2,4,5
 
 ; The owner field already names the requester
 .start 3
         send  type=DATA_M to=req data
       | dwr   a=hh:2 b=r0 state=owned end
+
+; Uncorrectable
+.start 6
+        send  type=ERROR to=req end
 
 .handler INV_ACK INV_ACK base=0x0a0 drop=0,1,2,4,5,6
 

@@ -819,7 +819,18 @@ class Node:
         self.send(out, WB_ACK, self.requester(header), header.txn_id, line)
         return True
 
+    def lost_forward(self, header, pre, out):
+        """An owner's data for an entry that became uncorrectable: ERROR to
+        the requester, the data dropped."""
+        if pre.offset != 6:
+            return False
+        self.send(out, ERROR, (header.req_x, header.req_y, header.req_port),
+                  header.req_txn, header.line)
+        return True
+
     def on_own_data_s(self, header, data, pre, out):
+        if self.lost_forward(header, pre, out):
+            return True
         if pre.offset != 3:
             return False
         line = header.line
@@ -834,6 +845,8 @@ class Node:
         return True
 
     def on_own_data_m(self, header, data, pre, out):
+        if self.lost_forward(header, pre, out):
+            return True
         if pre.offset != 3:
             return False
         line = header.line
@@ -1079,6 +1092,27 @@ def selftest_cases():
     node.ahb(A_ENTRY + 8 * index, True, 0)
     node.ahb(A_ENTRY + 8 * index + 4, True, 0)
     yield "full write clears", decode(node.dir.raw_read(index))[0], CLEAN
+
+    # Owner's data after the entry became uncorrectable
+    node = Node()
+    node.node_id = NODE
+    line = 0x10
+    node.handle(request(GETM, CORE_A, line, 1))
+    node.handle(request(GETM, CORE_B, line, 2))
+    index = entry_index(line_bank(line), line_set(line), 0)
+    node.dir.raw_write(index, node.dir.raw_read(index) ^ 0x5)
+    memory_before = dict(node.memory)
+    answer = request(OWN_DATA_M, CORE_A, line, 2).copy(
+        req_x=2, req_y=1, req_port=1, req_txn=2)
+    out = node.handle(answer, core_data(CORE_A, 3))
+    yield "OWN_DATA_M poisoned", sent(out), [(ERROR, 2, 1, 1, 2, line, 0)]
+    yield "OWN_DATA_M poisoned memory", (out.memory, node.memory), (
+        [], memory_before)
+    out = node.handle(answer.copy(msg_type=OWN_DATA_S), core_data(CORE_A, 4))
+    yield "OWN_DATA_S poisoned", sent(out), [(ERROR, 2, 1, 1, 2, line, 0)]
+    out = node.handle(request(INV_ACK, CORE_A, line, 0))
+    yield "INV_ACK poisoned dropped", (sent(out), out.bad_msg), ([], True)
+    yield "BAD_MSG counts the INV_ACK only", node.bad_msg, 1
 
     # Registers
     node = Node()

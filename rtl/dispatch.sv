@@ -76,6 +76,9 @@ module dispatch
   localparam int J_NOPF  = 11;
   localparam int J_DROP  = 12;
 
+  // Start 7 is never found, so entry bit 19 is not kept
+  localparam int DROPS   = 7;
+
   // -------------------------------------------------------------------------
   // Helpers
   // -------------------------------------------------------------------------
@@ -142,7 +145,7 @@ module dispatch
   logic [3:0]       slot_bank  [SLOTS];
   logic [8:0]       slot_base  [SLOTS];
   logic [SLOTS-1:0] slot_nopf;
-  logic [7:0]       slot_drop  [SLOTS];
+  logic [DROPS-1:0] slot_drop  [SLOTS];
   logic [5:0]       slot_buf   [SLOTS];
   logic [SLOTS-1:0] slot_bufv;
   logic [SLOTS-1:0] slot_held;
@@ -623,7 +626,7 @@ module dispatch
       if (d_valid & d_first & (d_slot == 3'(s))) begin
         slot_base[s] <= ent_base;
         slot_nopf[s] <= ent_nopf;
-        slot_drop[s] <= jt_rdata[J_DROP +: 8];
+        slot_drop[s] <= jt_rdata[J_DROP +: DROPS];
       end
       if (decided) begin
         slot_buf[s]  <= d_new_buf;
@@ -727,5 +730,6 @@ module dispatch
   a_ctx_free    : assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_go |-> ctx_one);
   a_ctx_done    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (ctx_done & ~ctx_busy) == 8'd0);
   a_spare_take  : assert property (@(posedge clk) disable iff (rst !== 1'b0) d_take |-> spare_any);
+  a_offset      : assert property (@(posedge clk) disable iff (rst !== 1'b0) pf_ret_valid |-> (offset != 3'd7));
 
 endmodule

@@ -75,14 +75,6 @@ from   = ["u_bridge.u_rdata.q", "u_bridge.cx_err"]
 reason = "read data and the error flag are held from the acknowledge until the next request, and the bus domain reads them on the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
-# Registers that synthesis removes
-# ---------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_dispatch.slot_drop"]
-reason    = "synthesis removes bit 7 of each slot's drop mask, which has no partner in the netlist, so what it feeds rests on the random runs"
-
-# ---------------------------------------------------------------------------
 # Ports that the formats fix or ignore
 # ---------------------------------------------------------------------------
 

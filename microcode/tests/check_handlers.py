@@ -589,15 +589,30 @@ class Checker:
         if len(c.memory) != 1 or c.memory[0][0] != "mwr" or c.messages:
             self.fail(name, "expected one memory write and no message")
 
+        # An owner's data on an uncorrectable set: ERROR to the requester,
+        # the data dropped, directory and memory unchanged
+        for mtype, kind in ((OWN_DATA_S, "OWN_DATA_S"), (OWN_DATA_M, "OWN_DATA_M")):
+            h = self.response_header(mtype, line)
+            r0 = self.result(0, INVALID, unc=1, way=0)
+            c, issued = self.start(mtype, 6, r0, h)
+            name = f"{kind} 6"
+            self.expect(name, issued, 1)
+            if c.writes or c.memory or len(c.messages) != 1:
+                self.fail(name, "expected one ERROR and no other operation")
+            else:
+                self.message(name, c.messages[0], ERROR, self.requester_of(h), h, c, txn=get(h, "req_txn"))
+
         # Every other start is marked in the entry, so dispatch drops the
         # message and counts it without starting a handler
-        for mtype in (OWN_DATA_S, OWN_DATA_M, INV_ACK, RECALL_DATA):
-            for offset in (0, 1, 2, 4, 5, 6):
+        kept = {OWN_DATA_S: (3, 6), OWN_DATA_M: (3, 6), INV_ACK: (3,), RECALL_DATA: (3,)}
+        for mtype, starts in kept.items():
+            for offset in range(7):
                 name = f"{mtype:#x} {offset}"
-                if not (self.table[mtype] >> (12 + offset)) & 1:
+                marked = (self.table[mtype] >> (12 + offset)) & 1
+                if offset in starts and marked:
+                    self.fail(name, "a start with a handler is marked for dropping")
+                elif offset not in starts and not marked:
                     self.fail(name, "an unexpected response is not marked for dropping")
-            if (self.table[mtype] >> (12 + 3)) & 1:
-                self.fail(f"{mtype:#x} 3", "the busy start is marked for dropping")
 
     def check_table(self):
         for mtype in range(256):
@@ -609,8 +624,8 @@ class Checker:
                 self.fail("jump table", f"opcode {mtype:#x} allocation bit")
             if handled and entry & (1 << 11):
                 self.fail("jump table", f"opcode {mtype:#x} skips the prefetch")
-            if entry >> 20:
-                self.fail("jump table", f"opcode {mtype:#x} sets bits 31:20")
+            if entry >> 19:
+                self.fail("jump table", f"opcode {mtype:#x} sets bits 31:19")
             if (entry >> 12) & 0xFF and mtype not in (OWN_DATA_S, OWN_DATA_M, INV_ACK, RECALL_DATA):
                 self.fail("jump table", f"opcode {mtype:#x} drops a request")
 
