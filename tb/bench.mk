@@ -18,6 +18,11 @@ BENCH_RUNS   := test=workload \
                 test=reset_core \
                 test=fabric
 
+# Counterexamples whose fixes are not yet in the design. These runs stay
+# out of BENCH_RUNS and design.json, because sign-off's mutant and coverage
+# checks need every listed run to pass.
+BENCH_PENDING_RUNS := test=fixes
+
 BENCH_VL_DIR := $(BENCH_BUILD)/verilator
 BENCH_VL_BIN := $(BENCH_VL_DIR)/$(BENCH_TOP)
 
@@ -32,7 +37,7 @@ define bench_verdict
   fi
 endef
 
-.PHONY: bench bench-verilator bench-cases bench-model
+.PHONY: bench bench-verilator bench-fixes bench-cases bench-model
 
 # Reference model self-test
 bench-model:
@@ -42,6 +47,7 @@ bench-model:
 bench-cases:
 	python3 tests/gen_load.py
 	python3 tests/gen_cases.py --list
+	python3 tests/gen_model_cases.py --list
 
 # Every run in the simulator
 bench: bench-model
@@ -76,3 +82,13 @@ bench-verilator: bench-model $(BENCH_VL_BIN)
 	  awk "BEGIN { printf \"  %.2f s\\n\", $$end - $$start }"; \
 	done; \
 	exit $$failed
+
+# Pending runs in Verilator; a failure is reported as a miss
+bench-fixes: bench-model $(BENCH_VL_BIN)
+	@for run in $(BENCH_PENDING_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(BENCH_BUILD)/verilator.$$run.log; \
+	  $(BENCH_VL_BIN) $$args > $$log 2>&1; \
+	  grep -E '^case .*: (pass|FAIL)' $$log; \
+	  $(call bench_verdict,$$log,$$run); \
+	done

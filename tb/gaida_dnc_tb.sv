@@ -1922,6 +1922,24 @@ module gaida_dnc_tb;
     script_match(title);
   endtask
 
+  // Case name carried in the data field, right-aligned
+  function automatic string text_of(line_data_t value);
+    string text = "";
+    for (int i = 63; i >= 0; i--)
+      if (value[8*i +: 8] != 8'h00)
+        text = $sformatf("%s%c", text, value[8*i +: 8]);
+    return text;
+  endfunction
+
+  function automatic void case_verdict(string title, int errors_before);
+    if (title == "start")
+      return;
+    if (errors == errors_before)
+      $display("%s: pass", title);
+    else
+      $display("%s: FAIL, %0d errors", title, errors - errors_before);
+  endfunction
+
   task automatic run_script(string path);
     logic [1023:0] item;
     logic [7:0]    kind;
@@ -1934,6 +1952,7 @@ module gaida_dnc_tb;
     line_data_t    data;
     string         title;
     int            cases;
+    int            case_errors;
 
     require_file(path);
     for (int i = 0; i < 8192; i++)
@@ -1943,6 +1962,7 @@ module gaida_dnc_tb;
     flits_mark = tx_flits;
     title = "start";
     cases = 0;
+    case_errors = errors;
     for (int i = 0; i < 8192; i++) begin
       item  = script[i];
       kind  = item[1023:1016];
@@ -1953,12 +1973,19 @@ module gaida_dnc_tb;
       hdr   = item[767:640];
       mask  = item[639:512];
       data  = item[511:0];
-      if (kind == K_END)
+      if (kind == K_END) begin
+        case_verdict(title, case_errors);
         break;
+      end
       case (kind)
         K_NOTE: begin
-          title = $sformatf("case %0d %s", a, hdr);
+          case_verdict(title, case_errors);
+          if (data != '0)
+            title = $sformatf("case %0d %s", a, text_of(data));
+          else
+            title = $sformatf("case %0d %s", a, hdr);
           phase = title;
+          case_errors = errors;
           cases++;
         end
         K_SEND: begin
@@ -2335,6 +2362,13 @@ module gaida_dnc_tb;
     run_script($sformatf("tests/cases/directed_b%0d.hex", dir_banks));
     test_masked_write_held();
     test_buffer_pool();
+    run_script($sformatf("tests/cases/model_b%0d.hex", dir_banks));
+  endtask
+
+  // Counterexamples whose fixes are not yet in the design
+  task automatic test_fixes();
+    load_handlers("full");
+    run_script($sformatf("tests/cases/model_fixes_b%0d.hex", dir_banks));
   endtask
 
   // -------------------------------------------------------------------------
@@ -3154,6 +3188,7 @@ module gaida_dnc_tb;
     case (test_name)
       "workload":     test_workload();
       "directed":     test_directed();
+      "fixes":        test_fixes();
       "stress":       test_stress();
       "reset_core":   test_reset_core();
       "fabric":       test_fabric();

@@ -13,7 +13,7 @@
 sweep_1:
         ins   rd=r1 a=imm imm=1 b=r1:1 len=1
       | br    to=sweep_2 always
-.at 40
+.at 44
 sweep_2:
         ins   rd=r1 a=imm imm=1 b=r1:2 len=1
       | br    to=sweep_3 always
@@ -21,15 +21,15 @@ sweep_2:
 sweep_3:
         ins   rd=r1 a=imm imm=1 b=r1:3 len=1
       | br    to=sweep_4 always
-.at 104
+.at 102
 sweep_4:
         ins   rd=r1 a=imm imm=1 b=r1:4 len=1
       | br    to=sweep_5 always
-.at 122
+.at 104
 sweep_5:
         ins   rd=r1 a=imm imm=1 b=r1:5 len=1
       | br    to=sweep_6 always
-.at 124
+.at 108
 sweep_6:
         ins   rd=r1 a=imm imm=1 b=r1:6 len=1
       | br    to=sweep_7 always
@@ -37,7 +37,7 @@ sweep_6:
 sweep_7:
         ins   rd=r1 a=imm imm=1 b=r1:7 len=1
       | br    to=sweep_8 always
-.at 144
+.at 140
 sweep_8:
         ins   rd=r1 a=imm imm=1 b=r1:8 len=1
       | br    to=sweep_9 always
@@ -49,19 +49,19 @@ sweep_9:
 sweep_10:
         ins   rd=r1 a=imm imm=1 b=r1:10 len=1
       | br    to=sweep_11 always
-.at 176
+.at 172
 sweep_11:
         ins   rd=r1 a=imm imm=1 b=r1:11 len=1
       | br    to=sweep_12 always
-.at 186
+.at 182
 sweep_12:
         ins   rd=r1 a=imm imm=1 b=r1:12 len=1
       | br    to=sweep_13 always
-.at 200
+.at 206
 sweep_13:
         ins   rd=r1 a=imm imm=1 b=r1:13 len=1
       | br    to=sweep_14 always
-.at 204
+.at 210
 sweep_14:
         ins   rd=r1 a=imm imm=1 b=r1:14 len=1
       | br    to=sweep_15 always
@@ -69,7 +69,7 @@ sweep_14:
 sweep_15:
         ins   rd=r1 a=imm imm=1 b=r1:15 len=1
       | br    to=sweep_16 always
-.at 228
+.at 232
 sweep_16:
         ins   rd=r1 a=imm imm=1 b=r1:16 len=1
       | br    to=sweep_17 always
@@ -77,11 +77,11 @@ sweep_16:
 sweep_17:
         ins   rd=r1 a=imm imm=1 b=r1:17 len=1
       | br    to=sweep_18 always
-.at 244
+.at 247
 sweep_18:
         ins   rd=r1 a=imm imm=1 b=r1:18 len=1
       | br    to=sweep_19 always
-.at 247
+.at 248
 sweep_19:
         ins   rd=r1 a=imm imm=1 b=r1:19 len=1
       | br    to=sweep_20 always
@@ -89,35 +89,35 @@ sweep_19:
 sweep_20:
         ins   rd=r1 a=imm imm=1 b=r1:20 len=1
       | br    to=sweep_21 always
-.at 420
+.at 421
 sweep_21:
         ins   rd=r1 a=imm imm=1 b=r1:21 len=1
       | br    to=sweep_22 always
-.at 421
+.at 431
 sweep_22:
         ins   rd=r1 a=imm imm=1 b=r1:22 len=1
       | br    to=sweep_23 always
-.at 428
+.at 432
 sweep_23:
         ins   rd=r1 a=imm imm=1 b=r1:23 len=1
       | br    to=sweep_24 always
-.at 431
+.at 433
 sweep_24:
         ins   rd=r1 a=imm imm=1 b=r1:24 len=1
       | br    to=sweep_25 always
-.at 433
+.at 435
 sweep_25:
         ins   rd=r1 a=imm imm=1 b=r1:25 len=1
       | br    to=sweep_26 always
-.at 435
+.at 437
 sweep_26:
         ins   rd=r1 a=imm imm=1 b=r1:26 len=1
       | br    to=sweep_27 always
-.at 437
+.at 438
 sweep_27:
         ins   rd=r1 a=imm imm=1 b=r1:27 len=1
       | br    to=sweep_28 always
-.at 442
+.at 440
 sweep_28:
         ins   rd=r1 a=imm imm=1 b=r1:28 len=1
       | br    to=sweep_29 always
