@@ -159,7 +159,8 @@ banks at or above ``DIR_BANKS`` answer ERROR.
 
 Table 4.1 gives a jump-table entry. A message whose opcode has no valid
 entry, or whose entry marks its start offset for dropping, is dropped and
-counted.
+counted in BAD_MSG. A drop at offset 6 is not counted, because the bank
+has counted the uncorrectable entry already.
 
 ======  ==============================================================
 Bits    Field
@@ -170,7 +171,7 @@ Bits    Field
 10      allocate a line buffer (GETS and GETM)
 11      no prefetch: start at offset 0 without reading the directory
 19:12   drop: bit 12 + k set drops a message that finds start offset k,
-        counted in BAD_MSG, without starting a handler
+        without starting a handler, and counts it in BAD_MSG unless k is 6
 31:20   zero
 ======  ==============================================================
 
@@ -198,7 +199,8 @@ STATUS      0       core ready (reset and initial walk done)
             2       dispatch idle (stopped or nothing queued)
 NODE_ID     3:0     this node's x; 7:4 y; 9:8 port
 ERR_LOG     31      valid; 12:9 bank, 8:1 set, 0 way of the last uncorrectable error
-BAD_MSG     15:0    dropped messages, saturating; a write clears it
+BAD_MSG     15:0    dropped messages except those dropped at offset 6, saturating;
+                    a write clears it
 ==========  ======  ============================================================
 
 The error counters are 16-bit and saturating. A write to either counter
@@ -216,9 +218,13 @@ one address or resource.
 ==================================  ==========================================================
 Requests that meet                  Outcome
 ==================================  ==========================================================
-Two messages to one line            Dispatch holds the second until the first's context has
-                                    ended, so they run in arrival order within their class.
-                                    Between a request and a response the order is free.
+Two messages to one line            Dispatch holds a request until the context of every
+                                    older message of the set has ended. A response waits for
+                                    older responses and running contexts of the set only
+                                    until their directory writes are granted (Specification,
+                                    table 4.3), so it may run while a request's handler still
+                                    sends. Each class starts in arrival order, and between a
+                                    request and a response the order is free.
 Two messages to one set             The same hold applies, so two misses never pick the same
                                     way.
 Two messages to one bank            Both run; the bank takes one request a cycle, oldest
@@ -231,7 +237,10 @@ AHB jump-table write during         The entry changes between two dispatches; ea
 traffic                             either the old or the new entry in full.
 AHB microcode write during traffic  Written between two fetches. A bundle that a context can
                                     reach may be written only while CTRL.stop is set and
-                                    STATUS shows every context idle.
+                                    STATUS shows every context idle. The node does not check
+                                    a written handler against the closing rules of
+                                    Specification section 5.4, so an image that breaks them
+                                    can hold a response behind class-0 traffic.
 AHB directory access against a      Runs as the fourth requester; ordered with the handler's
 running handler at one bank         accesses by grant. A write is seen by every later grant.
 AHB raw write and a handler write   The later grant wins; the raw write bypasses the code.

@@ -187,11 +187,13 @@ Offset  Prefetched result
 4       miss, both ways valid, at least one way not busy (victim given)
 5       miss, both ways busy
 6       no hit, and a way of the set is uncorrectable
-7       not used (dispatch never starts it)
+7       not used: dispatch never finds it, and keeps no drop bit for it
+        (jump-table entry bit 19 has no effect)
 ======  =================================================================
 
 Table 4.2 gives every handler's action and its bundle count. R is the
-requester (the sender of the request), n the number of sharer stops,
+requester (the sender of the request, and for a response the core named
+in its requester fields), n the number of sharer stops,
 and "victim" the entry that the bank offered at offset 4.
 
 ===========  ======  ==============================================================  ========
@@ -199,7 +201,8 @@ Message      Offset  Action                                                     
 ===========  ======  ==============================================================  ========
 GETS         0       entry := shared {R's stop}; read memory, DATA_S to R parked     1
 GETS         1       add R's stop to sharers; read memory, DATA_S to R parked        1
-GETS         2       FWD_GETS to owner (requester R); busy, sharers := {R's stop}    1
+GETS         2       busy, sharers := {R's stop}; then FWD_GETS to owner             2
+                     (requester R)
 GETS, GETM   3, 5    RETRY to R                                                      1
 GETS, GETM   4       RETRY to R; victim busy; INV to each victim sharer (answers     3 + 2n,
                      home) or RECALL to the victim owner                             or 3
@@ -207,18 +210,27 @@ GETS, GETM   6       ERROR to R; directory and memory unchanged                 
 GETM         0       entry := owned by R; read memory, DATA_M to R (ack 0) parked    1
 GETM         1       owned by R; read memory, DATA_M to R with ack_count n parked;   2 + 2n
                      INV to each sharer stop (answers R)
-GETM         2       FWD_GETM to owner (requester R); busy, owner := R               1
+GETM         2       busy, owner := R; then FWD_GETM to owner (requester R)          2
 PUTM         2       if owner is R: entry invalid, write memory, WB_ACK to R         2
 PUTM         0,1,4   stale: WB_ACK to R, data dropped                                1
-PUTM         2 (not R)  stale: WB_ACK to R, data dropped                             2
+PUTM         2       if owner is not R: stale, WB_ACK to R, data dropped             2
 PUTM         3, 5    RETRY to R, data dropped                                        1
 PUTM         6       ERROR to R                                                      1
 OWN_DATA_S   3       write memory; shared, add sender's stop; DATA_S to requester    2
 OWN_DATA_M   3       DATA_M (ack 0) to requester; owned (owner already R)            1
+OWN_DATA_S,  6       ERROR to requester; data dropped, directory and memory          1
+OWN_DATA_M           unchanged
 INV_ACK      3       clear sender's stop; invalid when it was the last               1 or 2
 RECALL_DATA  3       write memory; entry invalid                                     1
+INV_ACK      6       dispatch drops it, not counted in BAD_MSG                       0
+RECALL_DATA  6       dispatch drops it with its data, not counted in BAD_MSG         0
 other        other   protocol error: dispatch drops it and counts it in BAD_MSG      0
 ===========  ======  ==============================================================  ========
+
+At offset 6 the prefetch read has already counted the uncorrectable way
+in its bank's counter (section 6.5), so a response that dispatch drops at
+offset 6 is not counted again. BAD_MSG counts the other messages that
+dispatch drops, never one that starts a handler.
 
 The sustained workload (section 14) is half GETS to shared lines, a
 quarter GETM to lines not held and a quarter PUTM of owned lines. Its
@@ -269,11 +281,47 @@ line, and it takes a GETS or GETM from its queue only while it holds one. A mess
 its buffer when its first data flit arrives, and dispatch starts its
 handler only when both flits are written.
 
+Dispatch holds a message whose bank and set match an older message or a
+running context, so that two misses never choose the same way and every
+handler reads the set after the writes of the handlers ahead of it. A
+message also waits while another message of its set has a prefetch in
+flight. Table 4.3 gives the hold of each class.
+
+=========  ==================================  ==========================================
+Message    Waits for                           Until
+=========  ==================================  ==========================================
+request    an older message of its set         that message's context has ended, or
+                                               the message was dropped
+request    a running context of its set        that context has ended
+response   an older response of its set        that response's context has its
+                                               directory writes granted, or the
+                                               response was dropped
+response   a running context of its set        that context has its directory writes
+                                               granted (section 5.4)
+=========  ==================================  ==========================================
+
+For the hold, a context runs from the cycle of its fill decision, which
+includes the cycle in the fill register, until its ``ctx_done``. A context
+whose directory writes have been granted holds no response until it is
+filled again. A response does not wait for an older request that has not
+started, because that request may wait for a context that only a
+response can free. A response handler sends only class 1, so a response
+behind a response waits at most until the older handler ends.
+
+A response that passes a waiting request answers a class-0 send of a
+context that has already started, and no younger request of the set
+starts meanwhile. At most one answer for each way and stop of the set can
+pass a waiting request, 64 in all.
+
 Class-1 messages that the node sends (data, RETRY, WB_ACK, ERROR) need
 only class-1 transmit credits, which the cores always return, so a
 handler that sends only class 1 always ends. Class-0 sends (forwards,
 INV, RECALL) can wait for the cores, which in turn wait only for class-1
-traffic. The protocol models (section 15) check this argument.
+traffic. A handler's class-0 sends follow its closing bundle (section
+5.4), so its directory writes are granted without class-0 transmit room,
+even while a send of it waits. The hold therefore never makes a response
+wait for class-0 transmit room, and the class-1 receive queue always
+drains. The protocol models (section 15) check this argument.
 
 5. Handler processor
 ====================
@@ -378,6 +426,7 @@ func bits  Meaning
 5:4        owner value: 0 B[38:32], 1 CX core number, 2 imm[8:2], 3 zero
 7:6        sharer value: 0 B[31:0], 1 CX stop mask, 2 all ones, 3 zero
 8          limit the sharer write to the bits of the CX stop mask
+9          last: the context closes its directory access (section 5.4)
 =========  ==============================================================
 
 A write with bits 0 to 3 set and bit 8 clear is a full write, and it
@@ -436,6 +485,35 @@ would leave its buffer unclaimed while memory writes it. ``NODE_ID`` is
 read when a header leaves send, so it may be changed only while the node
 is idle. It resets with the core, so software writes it again after every
 core reset.
+
+A context closes its directory access when it issues a bundle whose DWR
+has func bit 9 set and takes effect, or an END that takes effect. An END
+in a bundle whose branch is taken does not close it (section 5.3). Its
+directory writes are granted once it has closed and every DWR that it
+issued has been granted, and dispatch then releases the responses that
+wait for it (section 4.4). The assembler refuses a handler in which a
+path from a start has any of the faults below, so a context never waits
+for class-0 transmit room before its directory writes are granted.
+
+- A class-0 SEND in the closing bundle or before it, even one that a
+  branch cancels, because the bundle waits for class-0 room all the same.
+- A DRD or DWR after the closing bundle.
+- An MRD or MWR after the closing bundle. A response may write memory of
+  a busy line as soon as it is released, so no handler touches memory
+  after it has closed.
+- A closing DWR in a bundle with a cancelling branch.
+- A class-0 SEND in a handler of a class-1 opcode.
+
+The assembler takes func bit 9 as the option ``last``, on DWR only. Only
+a DWR closes before END, so a handler that sends class 0 and has nothing
+to write closes with a DWR that sets no field (func bits 0 to 3 clear),
+which writes the entry back unchanged. A DRD may share the closing bundle,
+because it enters the hub before the prefetch of any response that the
+closing releases, and the hub grants oldest first. These rules hold only
+for images that the assembler accepts. Handlers written over the
+configuration port are not checked, and one that breaks the rules can
+hold a response behind class-0 traffic. The issue unit's assertions check
+the rules in simulation.
 
 A context ends after its END bundle, once every directory request that
 it issued has been granted and every read result has been written. At
@@ -763,12 +841,72 @@ corner. In the tap-buffers layout the latest clock arrival at SS is 317 ps
 at a flop and 343 ps at a macro pin. The ``hclk`` tree is built the same
 way and reaches its flops in 74 to 95 ps at SS.
 
-Signals route on M2 to M7 and clocks on M5 to M7. The grid's straps run on
-M8 and M9, 1.6 um wide on a pitch of 10.8 um for each net, joined to the
-M1 and M2 rails and to the macros' M4 pins by via stacks. The static drop
-analysis feeds the grid only at its pins on the die edge, because the top
-level's feed points over the block are not yet given, and with them the
-drop is 4.8% against the 3% limit.
+Signals route on M2 to M7 and clocks on M5 to M7, so M8 and M9 carry the
+supplies alone.
+
+11.1 Power grid
+---------------
+
+The grid is sized for the power of the sustained workload at SS, 180.7 mW
+at 0.63 V, which is 287 mA on each net. The specification allows a static
+drop of 3% (18.9 mV), and the grid is designed for 2.5% (15.8 mV). The
+macros take 156.6 mW of the total, with the power that the specification
+assumes for them, and the eight line buffers alone 62.7 mW. The south
+macro row thus draws 100 mA over about 130 x 28 um, seven times the die's
+mean current density, and sets the grid.
+
+The top level feeds the block through straps of its own on the layer
+above M9. They cross the block from east to west, 2 um wide, with a strap
+of each net every 43.2 um and the VSS straps halfway between the VDD
+straps, and each joins every M9 strap of its net that it crosses through
+a via array. The block's abstract gives each M9 strap as a supply pin over
+its whole length, so the top level's straps may lie at any height. The
+drop analysis feeds each net at these crossings, at two points across
+each top-level strap, which makes 468 feed points on each net. The drop
+from the top level's bumps to its straps belongs to the top level's own
+budget.
+
+Table 11.1 lists the grid. Cuts stand 0.114 um apart in every stack,
+because the V8 pitch that the grid generator picks by itself breaks the
+deck, and each stack is two cuts across, so that M3 to M7 stay free for
+signals.
+
+=========  ===================================================  ========  ==============
+Layer      Shapes                                               Width     Pitch, each net
+=========  ===================================================  ========  ==============
+M1, M2     rails on every row                                   0.018 um  0.54 um
+V2 to V8   a stack where a rail crosses an M9 strap of its net  2 cuts    5.4 um
+V4 to V8   a stack where a macro's M4 supply bar crosses an     2 cuts    5.4 um
+           M9 strap of its net
+M8         a line on every rail and on every macro supply bar   0.2 um    0.54 um on rows
+           that has a stack
+M9         straps, VDD and VSS in turn                          1.7 um    5.4 um
+=========  ===================================================  ========  ==============
+
+The M8 lines carry current across from one M9 strap to the next, where
+the drop analysis would otherwise find each M9 strap fed only at the
+crossings. M8 cannot carry straps of the usual width, because a wide M8
+strap of one net would cut off every stack of the other net beneath it.
+At the 5.4 um pitch every line buffer, 8.36 um wide, holds two straps of
+each net, so the current of each of its supply bars divides between two
+stacks.
+
+Table 11.2 shares the worst drop out between the parts of the grid, from
+the flow's own analysis of the hold-missed placement with the sign-off's
+instance power. With every M9 strap fed over its whole length, what is
+left is the drop below M9.
+
+======================================  ============  =========
+Drop (VDD)                              10.8 um grid  5.4 um grid
+======================================  ============  =========
+M9 fed over its whole length, macros    30.4 mV       14.8 mV
+M9 fed at the crossings, macros         37.1 mV       17.8 mV
+M9 fed at the crossings, cells          14.5 mV       6.6 mV
+======================================  ============  =========
+
+The remaining drop is nearly all in the line buffers' own path: the two
+cuts of each stack and the M4 bar from the stack to the middle of the
+macro, where the analysis draws the macro's current.
 
 12. Timing budgets
 ==================
@@ -841,21 +979,17 @@ writeback buffer after RETRY and frees it on WB_ACK or ERROR. A core
 answers a forward for a line that it no longer holds, which happens only
 after its PUTM got ERROR, with a line of zeros.
 
-Two findings are not yet carried into the RTL and the microcode, and are
-open items of the block.
+OWN_DATA_S and OWN_DATA_M at offset 6 answer the requester with ERROR
+(models, section 5.4), as table 4.2 gives. RECALL_DATA and INV_ACK at
+offset 6 are dropped and not counted in BAD_MSG.
 
-- A response must wait for a running context of its set only until that
-  context's directory writes are granted, not until it ends (models,
-  section 5.1). The RTL's response waits until the context ends, so a
-  request context that waits for class-0 transmit room can hold the set
-  while the acknowledgements that would free the mesh wait behind it. The
-  RTL takes responses into dispatch slots, so the receive channel keeps
-  draining until the slots are full, but with many sharers' INV_ACKs to
-  one victim line the deadlock of the model remains possible.
-- OWN_DATA_S and OWN_DATA_M at offset 6 must answer the requester with
-  ERROR (models, section 5.4). The jump table drops them and counts them in
-  BAD_MSG, so a requester whose forwarded line became uncorrectable waits
-  for ever.
+A response waits for a running context of its set only until that
+context's directory writes are granted, not until it ends (models,
+section 5.1). Sections 4.4 and 5.4 give the rule, with the DWR bit 9 of
+table 5.5 and the two-bundle GETS and GETM starts at offset 2. Without
+it, a request context that waits for class-0 transmit room could hold
+the set while the acknowledgements that would free the mesh wait behind
+it.
 
 The pipeline model holds the bank as section 6.5 now states it, with the
 timing that the text leaves open taken from the bank as built: a two-entry
@@ -942,7 +1076,14 @@ Dispatch allocates contexts. ``fill_valid`` starts context ``fill_ctx`` at
 ``fill_pc`` and writes its header, r0, core number, stop mask and buffer
 into the context file. ``ctx_done[i]`` pulses when context i has ended,
 and ``ctx_lines`` gives the line field of every context's header, for the
-same-set hold. ``ctx_idle`` is high when no context runs.
+same-set hold. ``ctx_written[i]`` pulses once in every run of context i,
+when its directory writes are granted (section 5.4), and at the latest in
+the cycle of its ``ctx_done[i]``. It is a pulse and not a level, because
+a level left from the previous run would release a response that waits
+for a context just filled. Dispatch keeps the level itself and clears it
+at its own fill decision. ``ctx_written`` is registered, so the prefetch
+of a response that it releases is granted after the context's last
+write. ``ctx_idle`` is high when no context runs.
 
 16.5 Context file
 -----------------
@@ -989,7 +1130,11 @@ uses them: it addresses entry {bank, set, way} with the line
 decodes the raw word itself, and for an entry write it encodes the entry
 and writes it raw, so a written entry is always a full write. Raw
 operations take part in the write buffer, forwarding and ordering exactly
-as other reads and writes do. Bank b receives its granted
+as other reads and writes do. The hub therefore registers no raw bit: it
+drives bit 27 as 1 for configuration and 0 for the others, and the
+prefetch register keeps no operation bit, because the prefetch only
+reads. A flop that held a constant would be removed by synthesis and
+leave the register without a partner in the netlist. Bank b receives its granted
 request as ``bq_valid[b]`` and ``bq_data``, registers it, raises
 ``b_nearly_full[b]`` from a register, and drives its result register on
 ``b_ret_valid[b]`` and ``b_ret_data``.
@@ -1042,3 +1187,154 @@ of the crossbar, or the register port of cfg_regs (``reg_*``, with
 ``reg_err`` for an address that has no register). Each port ends its
 access with ``*_done``; the register port answers in the cycle of
 ``reg_valid``.
+
+17. Testbench
+=============
+
+The top-level testbench ``gaida_dnc_tb`` drives every port of the node as
+its mesh stop, memory controller, cores and AHB master would, and checks
+what the node sends against the protocol of section 4 and the register map
+of the interface document. Directed cases are scripts generated from the
+reference model by ``tests/gen_cases.py`` and ``tests/gen_model_cases.py``.
+Each script case prints its name with ``pass`` or ``FAIL`` when it ends,
+and every failing check names its case.
+
+17.1 Runs
+---------
+
+Sign-off runs the bench once for each run of table 17.1 except ``fixes``.
+That run is kept out of the list until the design holds decisions 1 and 7
+of the protocol models, because the mutant and coverage checks need every
+listed run to pass. ``make bench-fixes`` runs it and reports a miss without
+failing. Table 17.1 lists the runs.
+
+================================  =====================================================  =======
+Run                               Content                                                Cycles
+================================  =====================================================  =======
+``test=workload``                 sustained workload, memory latency 60                  12,751
+``test=workload mem_latency=80``  the same at a memory latency of 80                     13,024
+``test=directed``                 handler, victim, register, collision and ECC cases,    118,157
+                                  test handlers, the buffer pool, the model cases
+``test=stress``                   collisions and back-pressure in random traffic         62,199
+``test=reset_core``               ``rst_n`` in mid-traffic, credits after the walk       20,455
+``test=fabric``                   ``hresetn`` in mid-traffic, handler swap, BAD_MSG      29,366
+``test=fixes``                    the three cases of section 17.3                        10,795
+================================  =====================================================  =======
+
+The cycle counts are from Verilator on the RTL of commit 27ba525 with this
+bench. The workload runs give ``request_interval`` 1.917 at a memory
+latency of 60 and 1.981 at 80, in Verilator and in the simulator alike.
+
+17.2 Protocol model cases
+-------------------------
+
+Each counterexample of the protocol models that the design already
+handles is a case of the ``directed`` run. The bank cases run test
+handlers (``tests/cases/pipe.uc``) that place a handler write and its
+reads of one entry a fixed number of bundles apart, and return each read
+result in the line field of RETRY messages. The bank's flag and buffer
+occupancy are not visible at the ports, so those cases check the value
+that every read returns and the stored words once the bank is idle. Table
+17.2 lists the cases.
+
+=========================  ====================================================================
+Case                       Checks
+=========================  ====================================================================
+model_late_inv             GETS, then GETM with INV to the reader's stop; the reader's next
+                           GETS gets FWD_GETS to the writer, and DATA_S carries the written line
+model_writeback_forward    PUTM behind a forward gets RETRY; the forward answered from the
+                           writeback buffer writes memory; GETM sends INV to both stops with
+                           ack_count 2; the retried PUTM gets WB_ACK and writes no memory
+model_result_forward       DWR issued one bundle ahead of a DRD of its entry: the read returns
+                           the new owner
+model_drain_cycle3         DWR, then DRD two and five bundles later: both return the new owner
+model_oldest_first         writes to two other sets of the bank, one a cycle from alternate
+                           slots, then a write of the entry that waits behind the flag with a
+                           read of it one bundle behind, once in each slot order: each read
+                           returns its write, and each other set holds its last write
+model_write_buffer_full    three contexts each write both ways of their set, one write a cycle
+                           from alternate slots, 40 writes each, with reads that correct a
+                           planted single-bit error in six other sets: last writes, check bits,
+                           scrubbed words and a corrected count of exactly 6
+model_scrub_merge          a planted single-bit error, then DWR with a DRD one and then two
+                           bundles behind: both reads return the update, and the stored word is
+                           the update with good check bits
+=========================  ====================================================================
+
+The bank cases were seen to fail on the changes of table 5.3 of the
+Gaida-DNC Protocol Models, each made in a copy of the RTL, as table 17.3
+gives.
+
+===========================  ===========================================================
+Change in a copy of the RTL  Cases that failed
+===========================  ===========================================================
+No update ahead              model_result_forward, model_oldest_first, model_scrub_merge
+No buffer search             model_drain_cycle3, model_scrub_merge
+Flag ignored                 model_oldest_first, model_write_buffer_full, and the bank's
+                             overflow assertion
+Scrub behind write           model_scrub_merge
+Round robin only             model_oldest_first
+===========================  ===========================================================
+
+17.3 Cases that wait for a fix
+------------------------------
+
+The three cases of table 17.4 follow decisions 1 and 7 of the protocol
+models (section 15). They run in the ``fixes`` run.
+
+======================  ====================================================================
+Case                    Checks
+======================  ====================================================================
+model_response_hold     with class-0 transmit credits withheld, GETM B waits to send INV to
+                        twelve stops; INV_ACK A of the same set must run meanwhile, so entry
+                        A shows only stop 0 as a sharer before the credits return
+model_poison_response   OWN_DATA_M for an entry made uncorrectable gets ERROR to the
+                        requester, no memory write and BAD_MSG 0; later GETS get ERROR
+model_poison_writeback  after PUTM got ERROR, the owner's OWN_DATA_S with a line of zeros
+                        gets ERROR to the requester, no memory write and BAD_MSG 0
+======================  ====================================================================
+
+On the design of commit 27ba525 all three fail, in Verilator and in the
+simulator, with these first lines::
+
+  case 1 model_response_hold: AHB read 0x00030010 = 0x00000003, expected 0x00000001
+  case 2 model_poison_response: missing ERROR src(3,4,0) dst(1,0,0) txn 4 line 0x0000010
+  case 2 model_poison_response: AHB read 0x00040010 = 0x00000001, expected 0x00000000
+  case 3 model_poison_writeback: missing ERROR src(3,4,0) dst(1,0,0) txn 6 line 0x0000010
+
+The poison cases pass with handlers that answer offset 6 of OWN_DATA_S
+and OWN_DATA_M with ERROR, provided that ``tests/cases/load_full.hex``
+names their bundles (``make bench-cases`` regenerates it).
+
+17.4 Mutants
+------------
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 in
+control logic. Its run on the RTL of commit 27ba525 with this bench caught
+27 of 30 and 18 of 20, the same as with the bench before the model cases.
+Table 17.5 gives each survivor and why no test of the bench catches it.
+
+=================================  ==================================================================
+Survivor                           Reason
+=================================  ==================================================================
+line_buffer.sv 169, buffer 48:     Timing only. The registered free flag of buffer 48 rises one cycle
+``readers_q == 1`` stuck at 0 in   late after its last read ends with no claim in the same cycle, and
+the no-reader term                 is right again in the next cycle. No output value changes, and the
+                                   specification fixes no cycle for a buffer's reuse.
+mc_if.sv 303: bit 67 of the        Equivalent for every handler image that the specification allows.
+released parked header stuck at 1  The bit is ``msg_type[7]`` of the parked reply, and the only
+                                   messages with a line that the node sends are DATA_S and DATA_M, of
+                                   class 1. A class-0 parked reply would leave on a class-1 credit,
+                                   which the protocol forbids.
+dir_bank.sv 539: the walk term of  Equivalent. No request reaches a bank during the walk. Dispatch
+the nearly-full flag stuck at 0    starts and the configuration bridge accepts only with
+                                   ``core_ready``, which is registered from every bank's
+                                   ``walk_done``, and no context runs to drive the issue slots.
+line_buffer.sv 273:                Timing only. When mesh receive and dispatch both need a candidate
+``|group_two`` stuck at 0 in       and every free buffer is in one group of eight, dispatch gets its
+``two_avail``                      candidate one cycle later.
+mc_if.sv 204: the load of entry    Equivalent in the sign-off runs. Every MRD carries its parked
+22's reply flag stuck at 0         reply, so the flag is 1 after every load, and the mutant keeps the
+                                   power-up value, which those runs set to ones. Only an MRD without
+                                   its reply, which the assembler refuses, could tell.
+=================================  ==================================================================

@@ -108,6 +108,17 @@ class Slot:
     def writes(self):
         return self.op in WRITERS
 
+    def field(self, name):
+        if name == "func" and self.func_named:
+            return self.func
+        return self.values.get(name, 0)
+
+    def closes(self):
+        return self.op == "dwr" and bool(self.field("func") >> 9 & 1)
+
+    def class0_send(self):
+        return self.op == "send" and not self.field("imm") >> 7 & 1
+
     def word(self):
         values = dict(self.values)
         if self.func_named:
@@ -181,6 +192,8 @@ def parse_flag(slot, key):
         slot.add_func(1 << 0)
     elif op == "dwr" and key == "limit":
         slot.add_func(1 << 8)
+    elif op == "dwr" and key == "last":
+        slot.add_func(1 << 9)
     elif op in ("send", "mrd") and key == "data":
         slot.add_func(1 << 4)
         slot.options.add("data")
@@ -533,6 +546,66 @@ class Program:
             for offset in handler.offsets():
                 if offset not in handler.starts:
                     self.error(handler.line, f"handler {handler.name} has no start {offset}")
+        if not self.errors:
+            self.check_closing()
+
+    # -- Closing of the directory access -----------------------------------
+
+    def check_closing(self):
+        """A context closes its directory access at the first bundle whose
+        DWR with func bit 9 takes effect, or at an END that takes effect.
+        Every path from every start is walked with the closed state."""
+        found = {}
+
+        def refuse(slot, message):
+            found.setdefault((slot.line, message), None)
+
+        for bundle in self.bundles.values():
+            branch = bundle.branch()
+            guard = branch is not None and branch.field("func") >> 12 & 1
+            for slot in bundle.slots:
+                if slot.closes() and guard:
+                    refuse(slot, "a closing DWR shares its bundle with a cancelling branch")
+                if slot.class0_send() and bundle.handler.opcode >> 7 & 1:
+                    refuse(slot, "a class-0 SEND in a handler of a class-1 opcode")
+
+        for handler in self.handlers:
+            seen = set()
+            pending = [(handler.starts[offset], False) for offset in handler.offsets()]
+            while pending:
+                address, closed = pending.pop()
+                if (address, closed) in seen:
+                    continue
+                seen.add((address, closed))
+                bundle = self.bundles.get(address)
+                if bundle is None:
+                    continue
+                branch = bundle.branch()
+                outcomes = [False]
+                if branch is not None and branch.target_address is not None:
+                    outcomes = [True] if branch.cond == "always" else [True, False]
+                for taken in outcomes:
+                    cancel = taken and branch.field("func") >> 12 & 1
+                    closing = False
+                    for slot in bundle.slots:
+                        if closed and slot.op in ("drd", "dwr"):
+                            refuse(slot, "a directory operation after the directory access has closed")
+                        if closed and slot.op in ("mrd", "mwr"):
+                            refuse(slot, "a memory operation after the directory access has closed")
+                        # The send waits for class-0 room even when cancelled
+                        if not closed and slot.class0_send():
+                            refuse(slot, "a class-0 SEND before the directory access has closed")
+                        cancelled = cancel and slot is not branch
+                        if slot.closes() and not cancelled:
+                            closing = True
+                    ends = bundle.ends() and not taken
+                    if ends:
+                        continue
+                    following = branch.target_address if taken else address + 1
+                    pending.append((following, closed or closing))
+
+        for line, message in found:
+            self.error(line, message)
 
     # -- Bundle counts -----------------------------------------------------
 

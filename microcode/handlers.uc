@@ -31,10 +31,11 @@
         dwr   a=hh:2 b=r0 sharers=ones limit
       | mrd   type=DATA_S to=src data end
 
-; Hit, owned
+; Hit, owned. The write closes the directory access ahead of the
+; forward, because the forward can wait for class-0 room.
 .start 2
-        send  type=FWD_GETS to=core a=r0:32 reqf=src
-      | dwr   a=hh:2 b=r0 state=busy sharers=smask end
+        dwr   a=hh:2 b=r0 state=busy sharers=smask last
+        send  type=FWD_GETS to=core a=r0:32 reqf=src end
 
 ; Hit, busy
 .start 3
@@ -46,7 +47,7 @@
 .start 4
         send  type=RETRY to=src
       | ins   rd=r1 a=r0:60 b=hh:2 len=4
-        dwr   a=hh:2 b=r0 state=busy
+        dwr   a=hh:2 b=r0 state=busy last
       | ins   rd=r1 a=r0:41 b=r1:14 len=14
         br    to=gets_victim_shared eq a=r0:39 b=imm imm=1 len=2 cancel
       | send  type=RECALL to=core a=r0:32 b=r1:2 line=b reqf=node end
@@ -80,11 +81,12 @@ gets_victim_shared:
       | mrd   type=DATA_M to=src data end
 
 ; Hit, shared: DATA_M carries the number of sharer stops, and each of them
-; answers R
+; answers R. The memory read shares the closing bundle, since none may
+; follow it.
 .start 1
         cnt   rd=r2 a=r0 len=32
-      | dwr   a=hh:2 b=r0 tag state=owned owner=core sharers=zero
-        mrd   type=DATA_M to=src data ack b=r2
+        dwr   a=hh:2 b=r0 tag state=owned owner=core sharers=zero last
+      | mrd   type=DATA_M to=src data ack b=r2
 getm_inv:
         low   rd=r3 a=r0 index
       | low   rd=r0 a=r0 clear
@@ -93,8 +95,8 @@ getm_inv:
 
 ; Hit, owned
 .start 2
-        send  type=FWD_GETM to=core a=r0:32 reqf=src
-      | dwr   a=hh:2 b=r0 state=busy owner=core end
+        dwr   a=hh:2 b=r0 state=busy owner=core last
+        send  type=FWD_GETM to=core a=r0:32 reqf=src end
 
 ; Hit, busy
 .start 3
@@ -104,7 +106,7 @@ getm_inv:
 .start 4
         send  type=RETRY to=src
       | ins   rd=r1 a=r0:60 b=hh:2 len=4
-        dwr   a=hh:2 b=r0 state=busy
+        dwr   a=hh:2 b=r0 state=busy last
       | ins   rd=r1 a=r0:41 b=r1:14 len=14
         br    to=getm_victim_shared eq a=r0:39 b=imm imm=1 len=2 cancel
       | send  type=RECALL to=core a=r0:32 b=r1:2 line=b reqf=node end
@@ -169,7 +171,8 @@ putm_stale:
 
 ; A response that finds its line in any state but busy is a protocol
 ; error. Its jump-table entry marks those starts, so dispatch drops the
-; message and counts it in BAD_MSG without starting a handler.
+; message and counts it in BAD_MSG without starting a handler. A drop at
+; offset 6 is not counted, because the bank has counted the error.
 ;
 ; An owner's data that finds the set uncorrectable is not an error: the
 ; entry was lost after the forward left. The requester gets ERROR, because

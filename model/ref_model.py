@@ -614,6 +614,7 @@ class Output:
     def __init__(self):
         self.messages = []      # (Header, line data or None, compare mask)
         self.memory = []        # (op, line, data or None)
+        self.dropped = False
         self.bad_msg = False
 
     def __repr__(self):
@@ -623,6 +624,8 @@ class Output:
                   for op, line, _ in self.memory]
         if self.bad_msg:
             lines.append("  dropped, BAD_MSG")
+        elif self.dropped:
+            lines.append("  dropped")
         return "\n".join(lines) or "  nothing"
 
 
@@ -685,7 +688,7 @@ class Node:
                    OWN_DATA_M: self.on_own_data_m, INV_ACK: self.on_inv_ack,
                    RECALL_DATA: self.on_recall_data}[header.msg_type]
         if handler(header, data, pre, out) is False:
-            return self.drop(out)
+            return self.drop(out, counted=pre.offset != 6)
         return out
 
     def run_entry(self, header, out):
@@ -698,15 +701,18 @@ class Node:
             offset, result = 0, None
         else:
             offset, result = self.dir.read_result(header.line)
+            # At offset 6 the bank has counted the error already
             if (entry >> (J_DROP + offset)) & 1:
-                return self.drop(out)
+                return self.drop(out, counted=offset != 6)
         buffered = bool(entry & J_ALLOC) or bool(header.has_line)
         Handler(self, header, result, buffered, out).run(base + 4 * offset)
         return out
 
-    def drop(self, out):
-        out.bad_msg = True
-        self.bad_msg = min(self.bad_msg + 1, 0xFFFF)
+    def drop(self, out, counted=True):
+        out.dropped = True
+        if counted:
+            out.bad_msg = True
+            self.bad_msg = min(self.bad_msg + 1, 0xFFFF)
         return out
 
     def requester(self, header):
@@ -1111,8 +1117,16 @@ def selftest_cases():
     out = node.handle(answer.copy(msg_type=OWN_DATA_S), core_data(CORE_A, 4))
     yield "OWN_DATA_S poisoned", sent(out), [(ERROR, 2, 1, 1, 2, line, 0)]
     out = node.handle(request(INV_ACK, CORE_A, line, 0))
-    yield "INV_ACK poisoned dropped", (sent(out), out.bad_msg), ([], True)
-    yield "BAD_MSG counts the INV_ACK only", node.bad_msg, 1
+    yield "INV_ACK poisoned dropped", (sent(out), out.dropped, out.bad_msg), ([], True, False)
+    out = node.handle(request(RECALL_DATA, CORE_A, line, 0), core_data(CORE_A, 5))
+    yield "RECALL_DATA poisoned dropped", (sent(out), out.memory, out.dropped), ([], [], True)
+    yield "BAD_MSG counts no drop at offset 6", node.bad_msg, 0
+
+    # A response at another marked offset is a protocol error
+    node = Node()
+    node.node_id = NODE
+    out = node.handle(request(INV_ACK, CORE_A, 0x20, 0))
+    yield "INV_ACK on an invalid line counted", (out.dropped, out.bad_msg, node.bad_msg), (True, True, 1)
 
     # Registers
     node = Node()

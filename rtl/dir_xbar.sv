@@ -51,22 +51,54 @@ module dir_xbar
     end
   end
 
-  // The bank is decoded as the request loads, to keep it out of the grant path
+  // The bank is decoded as the request loads, to keep it out of the grant path.
+  //
+  // The raw bit of the operation is fixed by the requester: only the
+  // configuration requester issues raw operations, and it issues nothing
+  // else. The prefetch only reads. Those bits are driven behind the
+  // register, because a flop that holds a constant is removed by synthesis
+  // and then has no partner in the netlist for the sign-off's rtl check.
+  localparam int UPPER = DREQ_W - Q_OP - 2;
+
   for (genvar r = 0; r < RQ; r++) begin : g_hub
-    logic [NB-1:0] bank_next;
+    logic [NB-1:0]    bank_next;
+    logic [UPPER-1:0] upper;
+    logic [Q_OP-1:0]  lower;
+    logic             write;
 
     for (genvar b = 0; b < NB; b++) begin : g_bank
       assign bank_next[b] = ({1'b0, dq_data[r*DREQ_W + Q_LINE +: 4]} % 5'(NB)) == 5'(b);
     end
 
     cg_reg #(
-      .WIDTH (DREQ_W + NB)
+      .WIDTH (NB + UPPER + Q_OP)
     ) u_data (
       .clk     (clk),
       .en      (load[r]),
-      .d       ({bank_next, dq_data[r*DREQ_W +: DREQ_W]}),
-      .q       ({hub_bank[r], hub_data[r]})
+      .d       ({bank_next, dq_data[r*DREQ_W + Q_OP + 2 +: UPPER], dq_data[r*DREQ_W +: Q_OP]}),
+      .q       ({hub_bank[r], upper, lower})
     );
+
+    if (r == RQ_PREFETCH) begin : g_read
+      assign write = 1'b0;
+
+      a_read_only : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        dq_valid[r] |-> !dq_data[r*DREQ_W + Q_OP]);
+    end else begin : g_op
+      cg_reg #(
+        .WIDTH (1)
+      ) u_op (
+        .clk     (clk),
+        .en      (load[r]),
+        .d       (dq_data[r*DREQ_W + Q_OP]),
+        .q       (write)
+      );
+    end
+
+    assign hub_data[r] = {upper, 1'(r == RQ_CONFIG), write, lower};
+
+    a_fixed_raw : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      dq_valid[r] |-> dq_data[r*DREQ_W + Q_OP + 1] == 1'(r == RQ_CONFIG));
 
     assign target[r] = 4'({1'b0, hub_data[r][Q_LINE +: 4]} % 5'(NB));
   end

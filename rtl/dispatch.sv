@@ -38,6 +38,7 @@ module dispatch
 
   // Contexts
   input  logic [7:0]          ctx_done,
+  input  logic [7:0]          ctx_written,
   // Only the bank and set bits of each line take part in the hold
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8*LINE_W-1:0] ctx_lines,
@@ -162,8 +163,10 @@ module dispatch
   logic [5:0]       spare      [SPARES];
   logic [1:0]       spare_count;
 
-  // Contexts started and not yet ended
+  // Contexts started and not yet ended, and those of them whose directory
+  // writes have been granted
   logic [7:0]       ctx_busy;
+  logic [7:0]       ctx_wdone;
 
   logic             cfg_go;
   logic [31:0]      jt_rdata;
@@ -342,16 +345,18 @@ module dispatch
   end
 
   // Drop of an invalid opcode, or of a message in a state that its entry
-  // marks as a protocol error
+  // marks as a protocol error. A drop at offset 6 is not counted, because
+  // its bank has counted the uncorrectable entry already.
   logic       ret_drop;
   logic [2:0] ret_slot;
+  logic [2:0] offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bad_msg   <= 1'b0;
       rel_valid <= 1'b0;
     end else begin
-      bad_msg   <= d_drop | ret_drop;
+      bad_msg   <= d_drop | (ret_drop & (offset != 3'd6));
       rel_valid <= (d_drop & d_has_buf) | (ret_drop & slot_bufv[ret_slot]);
     end
   end
@@ -507,7 +512,6 @@ module dispatch
   // A result is taken in the cycle it returns. When its class cannot start
   // then, the slot asks for its prefetch again, so no result is stored.
 
-  logic [2:0]       offset;
   logic             ret_start;
   logic             replay;
   logic [SLOTS-1:0] ready_request;
@@ -546,6 +550,7 @@ module dispatch
       ready_pointer <= 3'd0;
       fill_valid    <= 1'b0;
       ctx_busy      <= 8'd0;
+      ctx_wdone     <= 8'd0;
     end else begin
       if (ready_start) begin
         ready_pointer <= ready_sel + 3'd1;
@@ -554,6 +559,11 @@ module dispatch
       for (int i = 0; i < 8; i++) begin
         ctx_busy[i] <= (ctx_busy[i] & ~ctx_done[i]) | (fill_go & (fill_ctx_d == 3'(i)));
       end
+
+      // Cleared at this unit's own fill decision. A level kept by issue
+      // would still show the previous run for two cycles after fill_go,
+      // and would release a response that waits for the new run.
+      ctx_wdone <= (ctx_wdone | ctx_written) & ~(fill_go ? start_onehot : 8'd0);
     end
   end
 
@@ -640,12 +650,13 @@ module dispatch
   // -------------------------------------------------------------------------
 
   // A slot reads the directory only when no context of its bank and set
-  // runs, no other slot of its set has a read in flight, and every older
-  // slot of its set has gone. A wait for a slot becomes a wait for its
-  // context when that slot starts, so the hold lasts until the context has
-  // ended and its last write has been granted. A response does not wait
-  // for an older request that has not read yet, because that request may
-  // wait for a context that only a response can free.
+  // holds it, no other slot of its set has a read in flight, and every
+  // older slot of its set has gone. A wait for a slot becomes a wait for
+  // its context when that slot starts. A request waits until the context
+  // has ended, a response only until the context's directory writes have
+  // been granted. A response does not wait for an older request that has
+  // not read yet, because that request may wait for a context that only a
+  // response can free.
   logic [SLOTS-1:0] leaving;
   logic [SLOTS-1:0] same      [SLOTS];
   logic [SLOTS-1:0] wait_slot [SLOTS];
@@ -654,6 +665,7 @@ module dispatch
   logic [7:0]       fill_onehot;
   logic [7:0]       start_onehot;
   logic [SLOTS-1:0] arriving;
+  logic [7:0]       arrive_ctx;
 
   assign fill_onehot  = 8'd1 << fill_ctx;
   assign start_onehot = 8'd1 << fill_ctx_d;
@@ -673,10 +685,16 @@ module dispatch
 
   assign arriving = pop_any ? (SLOTS'(1) << new_slot) : '0;
 
+  // A response does not wait for a context whose writes are already granted
+  assign arrive_ctx = head_ctx_match[pop_response] & ~ctx_done &
+                      ~(pop_response ? (ctx_wdone | ctx_written) : 8'd0);
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_hold
     logic [SLOTS-1:0] match;
+    logic [7:0]       release_ctx;
 
-    assign match = head_slot_match[pop_response] & ~leaving;
+    assign match       = head_slot_match[pop_response] & ~leaving;
+    assign release_ctx = ctx_done | (slot_class[s] ? ctx_written : 8'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -688,13 +706,13 @@ module dispatch
         if (arriving[s]) begin
           same[s]      <= match;
           wait_slot[s] <= match & (pop_response ? slot_class : '1);
-          wait_ctx[s]  <= (head_ctx_match[pop_response] & ~ctx_done) |
+          wait_ctx[s]  <= arrive_ctx |
                           ({8{head_fill_match[pop_response]}} & fill_onehot) |
                           ({8{fill_go & head_slot_match[pop_response][fill_sel]}} & start_onehot);
         end else begin
           same[s]      <= (same[s] & ~leaving) | ({SLOTS{match[s]}} & arriving);
           wait_slot[s] <= wait_slot[s] & ~leaving;
-          wait_ctx[s]  <= (wait_ctx[s] & ~ctx_done) |
+          wait_ctx[s]  <= (wait_ctx[s] & ~release_ctx) |
                           ({8{fill_go & same[s][fill_sel]}} & start_onehot);
         end
         if (leaving[s] | (replay & (ret_slot == 3'(s)))) begin
@@ -731,5 +749,7 @@ module dispatch
   a_ctx_done    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (ctx_done & ~ctx_busy) == 8'd0);
   a_spare_take  : assert property (@(posedge clk) disable iff (rst !== 1'b0) d_take |-> spare_any);
   a_offset      : assert property (@(posedge clk) disable iff (rst !== 1'b0) pf_ret_valid |-> (offset != 3'd7));
+  a_wdone_fill  : assert property (@(posedge clk) disable iff (rst !== 1'b0) fill_go |=> !ctx_wdone[fill_ctx]);
+  a_written_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) (ctx_written & (ctx_wdone | ~ctx_busy)) == 8'd0);
 
 endmodule

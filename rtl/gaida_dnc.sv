@@ -163,6 +163,7 @@ module gaida_dnc
   logic [5:0]       fill_buf;
   logic             fill_buf_valid;
   logic [7:0]       ctx_done;
+  logic [7:0]       ctx_written;
   logic             ctx_idle;
   logic [8*LINE_W-1:0] ctx_lines;
 
@@ -353,6 +354,7 @@ module gaida_dnc
     .pf_ret_valid   (dr_valid[RQ_PREFETCH]),
     .pf_ret_data    (dr_data[RQ_PREFETCH*64 +: 64]),
     .ctx_done       (ctx_done),
+    .ctx_written    (ctx_written),
     .ctx_lines      (ctx_lines),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
@@ -384,6 +386,7 @@ module gaida_dnc
     .fill_buf       (fill_buf),
     .fill_buf_valid (fill_buf_valid),
     .ctx_done       (ctx_done),
+    .ctx_written    (ctx_written),
     .ctx_idle       (ctx_idle),
     .cf_rd_ctx      (cf_rd_ctx),
     .cf_rd_regs     (cf_rd_regs),

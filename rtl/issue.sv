@@ -15,6 +15,7 @@ module issue
   input  logic [5:0]          fill_buf,
   input  logic                fill_buf_valid,
   output logic [7:0]          ctx_done,
+  output logic [7:0]          ctx_written,
   output logic                ctx_idle,
 
   // Context file
@@ -177,6 +178,13 @@ module issue
   logic [5:0]       cbuf   [NCTX];
   logic [NCTX-1:0]  cbufv;
 
+  // Directory access: closed by a write with func[9] or by END, written
+  // once every write of the context has been granted after that
+  logic [NCTX-1:0]  closed;
+  logic [NCTX-1:0]  written;
+  logic [NCTX-1:0]  written_next;
+  logic [NCTX-1:0]  write_pending;
+
   // Outstanding directory requests per slot: the request waiting for its
   // grant, then DEPTH stages for a read (stage k is k + 1 cycles after it)
   logic [NSLOT-1:0] wait_valid;
@@ -261,13 +269,16 @@ module issue
 
   for (genvar c = 0; c < NCTX; c++) begin : g_pending
     always_comb begin
-      soon_mask[c] = '0;
-      busy[c]      = 1'b0;
+      soon_mask[c]     = '0;
+      busy[c]          = 1'b0;
+      write_pending[c] = 1'b0;
       for (int s = 0; s < NSLOT; s++) begin
         if (wait_valid[s] && wait_ctx[s] == 3'(c)) begin
           busy[c] = 1'b1;
           if (wait_read[s]) begin
             soon_mask[c] = soon_mask[c] | reg_bit(wait_rd[s]);
+          end else begin
+            write_pending[c] = 1'b1;
           end
         end
         if (dq_valid[s] && x_dir_read[s] && xc == 3'(c)) begin
@@ -620,6 +631,7 @@ module issue
   logic [NSLOT-1:0] x_mem_write;
   logic [10:0]      x_select   [NSLOT];
   logic [NSLOT-1:0] x_guard;
+  logic [NSLOT-1:0] x_last;
   logic [8:0]       x_func     [NSLOT];
   logic [8:0]       x_imm      [NSLOT];
   logic [5:0]       x_rotate_a [NSLOT];
@@ -659,14 +671,15 @@ module issue
     );
 
     cg_reg #(
-      .WIDTH (39)
+      .WIDTH (40)
     ) u_control (
       .clk     (clk),
       .en      (rv),
       .d       ({d_select[i], d_writes[i], d_branch[i], d_dir_read[i], d_dir_write[i], d_send[i],
-                 d_mem_read[i], d_mem_write[i], d_rd[i], d_func[i][12], d_func[i][8:0], d_imm[i][8:0]}),
+                 d_mem_read[i], d_mem_write[i], d_rd[i], d_func[i][12], d_dir_write[i] & d_func[i][9],
+                 d_func[i][8:0], d_imm[i][8:0]}),
       .q       ({x_select[i], x_writes[i], x_branch_slot[i], x_dir_read[i], x_dir_write[i], x_send[i],
-                 x_mem_read[i], x_mem_write[i], x_rd[i], x_guard[i], x_func[i], x_imm[i]})
+                 x_mem_read[i], x_mem_write[i], x_rd[i], x_guard[i], x_last[i], x_func[i], x_imm[i]})
     );
   end
 
@@ -766,6 +779,12 @@ module issue
   assign enable[0] = go & ~(x_jump & x_branch_slot[1] & x_guard[1]);
   assign enable[1] = go & ~(x_jump & x_branch_slot[0] & x_guard[0]);
   assign end_now   = go & x_finish & ~x_jump;
+
+  // A branch that overrides END leaves the access open, so only an END that
+  // takes effect closes it
+  logic closing;
+
+  assign closing = (|(enable & x_dir_write & x_last)) | end_now;
 
   // Context file writes. Results are written one cycle after issue or
   // arrival, because each bit would otherwise drive all 32 registers of its
@@ -960,6 +979,8 @@ module issue
       if (rst) begin
         run[c]    <= 1'b0;
         ending[c] <= 1'b0;
+        closed[c]  <= 1'b0;
+        written[c] <= 1'b0;
         block[c]   <= '0;
         blocked[c] <= 1'b0;
         rblock[c]  <= '0;
@@ -974,6 +995,14 @@ module issue
           ending[c] <= 1'b1;
         end else if (ctx_done_next[c]) begin
           ending[c] <= 1'b0;
+        end
+
+        if (fill_here) begin
+          closed[c]  <= 1'b0;
+          written[c] <= 1'b0;
+        end else begin
+          closed[c]  <= closed[c] | (x_here & closing);
+          written[c] <= written[c] | written_next[c];
         end
 
         block[c]   <= block_next;
@@ -1045,13 +1074,20 @@ module issue
   assign ready_to_end  = ending & ~busy;
   assign ctx_done_next = ready_to_end & ~(ready_to_end - 8'd1);
 
+  // The closing bundle's writes enter the wait registers at the edge that
+  // sets closed, so a write is never missed here. Busy covers the writes
+  // too, so the pulse comes at the latest with ctx_done.
+  assign written_next = closed & ~write_pending & ~written;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctx_done  <= '0;
-      rel_valid <= 1'b0;
+      ctx_done    <= '0;
+      ctx_written <= '0;
+      rel_valid   <= 1'b0;
     end else begin
-      ctx_done  <= ctx_done_next;
-      rel_valid <= |(ctx_done_next & cbufv);
+      ctx_done    <= ctx_done_next;
+      ctx_written <= written_next;
+      rel_valid   <= |(ctx_done_next & cbufv);
     end
   end
 
@@ -1086,6 +1122,24 @@ module issue
 
   a_fill_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid |-> !run[fill_ctx] && !ending[fill_ctx]);
+
+  // Directory access closing, kept by the assembler's checks
+  a_closed_no_dir: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    |dq_valid |-> !closed[xc]);
+
+  a_class0_closed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    xv && need_msg[0] |-> closed[xc]);
+
+  for (genvar c = 0; c < NCTX; c++) begin : g_written
+    a_written_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ctx_written[c] |-> !write_pending[c]);
+
+    a_written_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ctx_written[c] |-> !$past(written[c]));
+
+    a_written_in_run: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ctx_written[c] |-> $past(run[c] || ending[c]));
+  end
 
   for (genvar s = 0; s < NSLOT; s++) begin : g_check
     a_grant_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -65,6 +65,8 @@ class Context:
         self.writes = []
         self.messages = []
         self.memory = []
+        self.closed_at = None
+        self.faults = []
 
     def cx(self):
         return self.smask | (self.core << 32) | (self.buffer << 40) | (1 << 46)
@@ -149,13 +151,23 @@ class Context:
                     taken = (results[-1], bool(slot["func"] & (1 << 12)), slot)
 
             ended = False
+            closing = False
+            closed = self.closed_at is not None
             for slot, result in zip(decoded, results):
                 cancelled = taken is not None and taken[1] and slot is not taken[2]
+                if slot["op"] == 10 and not slot["imm"] & 0x80 and not closed:
+                    self.faults.append(f"class-0 send in bundle {issued} before the access closed")
                 if cancelled:
                     continue
+                if slot["op"] in (8, 9, 11, 12) and closed:
+                    self.faults.append(f"directory or memory operation in bundle {issued} after the access closed")
+                if slot["op"] == 9 and slot["func"] & (1 << 9):
+                    closing = True
                 if slot["end"]:
                     ended = True
                 self.commit(slot, result)
+            if not closed and (closing or (ended and taken is None)):
+                self.closed_at = issued
             if taken is not None:
                 pc = taken[0]
             elif ended:
@@ -282,6 +294,7 @@ class Checker:
         node = self.random.getrandbits(10)
         context = Context(header, r0, core, smask, node)
         issued = context.run(self.store, (entry & 0x1FF) + 4 * offset)
+        self.last = context
         return context, issued
 
     def message(self, name, message, mtype, destination, header, context, line=None, requester=None,
@@ -322,11 +335,18 @@ class Checker:
             entry = apply_write(entry, write, context)
         return entry
 
-    def expect(self, name, issued, count):
+    def expect(self, name, issued, count, closes=None):
         self.cases += 1
         self.counts.setdefault(name.split(" n=")[0], set()).add(issued)
         if issued != count:
             self.fail(name, f"{issued} bundles, expected {count}")
+
+        # Directory access closes at the flagged write, else at END
+        closes = issued if closes is None else closes
+        if self.last.closed_at != closes:
+            self.fail(name, f"closes in bundle {self.last.closed_at}, expected {closes}")
+        for fault in self.last.faults:
+            self.fail(name, fault)
 
     def result(self, hit, state, owner=0, sharers=0, tag=0, full=0, unc=0, way=None, slice_=0):
         way = self.random.randrange(2) if way is None else way
@@ -386,7 +406,7 @@ class Checker:
                     self.fail(name, f"entry {entry_fields(entry)}, expected {entry_fields(want)}")
                 self.memory_read(name, c, h, DATA_S, 0)
             else:
-                self.expect(name, issued, 2 + 2 * count)
+                self.expect(name, issued, 2 + 2 * count, closes=2)
                 want = entry_word(tag, OWNED, c.core, 0)
                 if entry != want:
                     self.fail(name, f"entry {entry_fields(entry)}, expected {entry_fields(want)}")
@@ -399,7 +419,7 @@ class Checker:
         r0 = self.result(1, OWNED, owner=owner, sharers=0, tag=tag)
         c, issued = self.start(mtype, 2, r0, h)
         name = f"{kind} 2"
-        self.expect(name, issued, 1)
+        self.expect(name, issued, 2, closes=1)
         entry = self.final_entry(name, c, r0 & ((1 << 56) - 1), line)
         want = entry_word(tag, BUSY, owner, c.smask) if mtype == GETS else entry_word(tag, BUSY, c.core, 0)
         if entry != want:
@@ -434,7 +454,7 @@ class Checker:
                              slice_=victim_slice)
             c, issued = self.start(mtype, 4, r0, h)
             name = f"{kind} 4 n={count}"
-            self.expect(name, issued, 3 + 2 * count if count else 3)
+            self.expect(name, issued, 3 + 2 * count if count else 3, closes=2)
             victim = self.final_entry(name, c, r0 & ((1 << 56) - 1), line)
             want = entry_word(tag_of(victim_line), BUSY, owner, sharers)
             if victim != want:

@@ -14,7 +14,8 @@ ASSEMBLER = HERE.parent / "asm.py"
 
 def check(source):
     """Each '; expect:' line of a source names one error the assembler must
-    report, and it must report no other."""
+    report, and it must report no other. A source that expects nothing must
+    be accepted."""
     expected = [line.split(":", 1)[1].strip() for line in source.read_text().splitlines()
                 if line.startswith("; expect:")]
     if not expected:
@@ -24,6 +25,10 @@ def check(source):
                              capture_output=True, text=True)
         written = sorted(path.name for path in Path(folder).iterdir())
     errors = [line for line in run.stderr.splitlines() if ": error: " in line]
+    if expected == ["nothing"]:
+        if run.returncode != 0 or errors:
+            return "was refused: " + "; ".join(errors or run.stderr.strip().splitlines()[-1:])
+        return None
     if run.returncode == 0:
         return "was accepted"
     if written:

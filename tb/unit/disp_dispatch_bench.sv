@@ -38,6 +38,7 @@ module disp_dispatch_bench
   logic                pf_ret_valid = 1'b0;
   logic [63:0]         pf_ret_data = '0;
   logic [7:0]          ctx_done = '0;
+  logic [7:0]          ctx_written = '0;
   logic [8*LINE_W-1:0] ctx_lines = '0;
   logic                fill_valid;
   logic [2:0]          fill_ctx;
@@ -83,6 +84,7 @@ module disp_dispatch_bench
     .pf_ret_valid   (pf_ret_valid),
     .pf_ret_data    (pf_ret_data),
     .ctx_done       (ctx_done),
+    .ctx_written    (ctx_written),
     .ctx_lines      (ctx_lines),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
@@ -133,8 +135,11 @@ module disp_dispatch_bench
   logic [63:0] dir_result [logic [25:0]];
   int          pf_requests [logic [25:0]];
 
-  // Fake contexts
+  // Fake contexts. Each pulses ctx_written once a run, when its write
+  // timer runs out or else with ctx_done.
   int          ctx_timer   [8];
+  int          ctx_wtimer  [8];
+  bit          ctx_wsent   [8];
   bit          ctx_running [8];
   logic [25:0] ctx_line    [8];
 
@@ -143,6 +148,7 @@ module disp_dispatch_bench
   int          fill_cycle [logic [25:0]];
   logic [2:0]  fill_ctx_of [logic [25:0]];
   int          done_cycle [logic [2:0]];
+  int          written_cycle [logic [2:0]];
   int          pops_seen = 0;
   int          fills_seen = 0;
   int          bad_seen = 0;
@@ -257,6 +263,7 @@ module disp_dispatch_bench
 
     for (int i = 0; i < 8; i++) begin
       ctx_done[i]                   = ctx_timer[i] == 1;
+      ctx_written[i]                = ctx_running[i] && !ctx_wsent[i] && (ctx_wtimer[i] == 1 || ctx_timer[i] == 1);
       ctx_lines[i*LINE_W +: LINE_W] = ctx_line[i];
     end
   end
@@ -320,6 +327,11 @@ module disp_dispatch_bench
 
     // Context ends
     for (int i = 0; i < 8; i++) begin
+      if (ctx_written[i]) begin
+        written_cycle[3'(i)] = cycle;
+        ctx_wsent[i]         = 1'b1;
+      end
+      if (ctx_wtimer[i] > 0) ctx_wtimer[i]--;
       if (ctx_timer[i] == 1) begin
         done_cycle[3'(i)] = cycle;
         ctx_running[i]    = 1'b0;
@@ -354,8 +366,10 @@ module disp_dispatch_bench
     ctx_running[fill_ctx] = 1'b1;
     fill_cycle[line]  = cycle;
     fill_ctx_of[line] = fill_ctx;
-    ctx_line[fill_ctx]  = line;
-    ctx_timer[fill_ctx] = ctx_life;
+    ctx_line[fill_ctx]   = line;
+    ctx_timer[fill_ctx]  = ctx_life;
+    ctx_wtimer[fill_ctx] = 0;
+    ctx_wsent[fill_ctx]  = 1'b0;
 
     msg    = sent[line];
     entry  = table_image[msg.hdr[107:100]];
@@ -413,6 +427,16 @@ module disp_dispatch_bench
 
   task automatic release_context(input logic [2:0] ctx);
     ctx_timer[ctx] = 2;
+  endtask
+
+  task automatic release_writes(input logic [2:0] ctx);
+    ctx_wtimer[ctx] = 2;
+  endtask
+
+  task automatic release_all();
+    for (int i = 0; i < 8; i++) begin
+      if (ctx_running[i] && ctx_timer[i] == 0) release_context(3'(i));
+    end
   endtask
 
   logic [31:0] readback;
@@ -586,6 +610,145 @@ module disp_dispatch_bench
     end
   endtask
 
+  // A response waits for a running context of its set only until that
+  // context's directory writes are granted, a request until it ends. The
+  // requests are PUTM with their own buffers, so the fake pool lasts.
+  task automatic test_response_hold();
+    logic [25:0] owner;
+    logic [25:0] request;
+    logic [25:0] early;
+    logic [25:0] late;
+    logic [2:0]  owner_ctx;
+    logic [2:0]  early_ctx;
+
+    $display("[banks %0d] response hold until the writes are granted", DIR_BANKS);
+    owner   = line_at(2, 130, 1);
+    request = line_at(2, 130, 2);
+    early   = line_at(2, 130, 3);
+    late    = line_at(2, 130, 4);
+    ctx_life = 0;
+    push(MT_PUTM, owner, result_word(1, ST_O, 0, 0, 0), 1, 6'd20);
+    wait_cycles(20);
+    push(MT_INV_ACK, early, result_word(1, ST_B, 0, 0, 0), 0, 0);
+    push(MT_PUTM, request, result_word(1, ST_B, 0, 0, 1), 1, 6'd21);
+    wait_cycles(30);
+    owner_ctx = fill_ctx_of[owner];
+    if (fill_cycle.exists(early)) fail("a response started before the running context's writes were granted");
+
+    release_writes(owner_ctx);
+    wait_cycles(30);
+    if (!written_cycle.exists(owner_ctx)) fail("the bench gave no ctx_written");
+    else if (!fill_cycle.exists(early) || fill_cycle[early] <= written_cycle[owner_ctx]) fail("a response was not released by ctx_written");
+    if (fill_cycle.exists(request)) fail("a request was released by ctx_written");
+
+    // A response that arrives after both pulses waits for neither context
+    early_ctx = fill_ctx_of[early];
+    release_writes(early_ctx);
+    wait_cycles(10);
+    push(MT_INV_ACK, late, result_word(1, ST_B, 0, 0, 0), 0, 0);
+    wait_cycles(30);
+    if (!fill_cycle.exists(late)) fail("a response that arrived after ctx_written was held");
+    if (fill_cycle.exists(request)) fail("a request started while its set's contexts ran");
+
+    // Both contexts end in one cycle, then the request starts
+    @(negedge clk);
+    release_context(owner_ctx);
+    release_context(early_ctx);
+    release_context(fill_ctx_of[late]);
+    wait_cycles(40);
+    if (!fill_cycle.exists(request) || fill_cycle[request] <= done_cycle[owner_ctx] ||
+        fill_cycle[request] <= done_cycle[early_ctx]) fail("the held request did not start after both ends");
+    release_all();
+    ctx_life = 6;
+    wait_quiet(200);
+  endtask
+
+  // A response that arrives in the cycle of the ctx_written pulse, or
+  // around it, is not held by that context
+  task automatic test_pulse_arrival();
+    logic [25:0] owner;
+    logic [25:0] response;
+
+    $display("[banks %0d] arrival at ctx_written", DIR_BANKS);
+    for (int delay = 0; delay < 4; delay++) begin
+      owner    = line_at(4, 160 + delay, 1);
+      response = line_at(4, 160 + delay, 2);
+      ctx_life = 0;
+      push(MT_PUTM, owner, result_word(1, ST_O, 0, 0, 0), 1, 6'd22);
+      wait_cycles(20);
+      @(negedge clk);
+      stop = 1'b1;
+      push(MT_INV_ACK, response, result_word(1, ST_B, 0, 0, 0), 0, 0);
+      release_writes(fill_ctx_of[owner]);
+      wait_cycles(delay);
+      @(negedge clk);
+      stop = 1'b0;
+      wait_cycles(30);
+      if (!fill_cycle.exists(response)) fail($sformatf("delay %0d: a response that arrived at ctx_written was held", delay));
+      release_all();
+      ctx_life = 6;
+      wait_quiet(200);
+    end
+  endtask
+
+  // A context refilled at once for its own set: a response that arrives
+  // around the fill decision must wait for the new run's writes, whatever
+  // the previous run's ctx_written left behind
+  task automatic test_refill_hold();
+    logic [25:0] owner;
+    logic [25:0] request;
+    logic [25:0] response;
+    logic [2:0]  owner_ctx;
+    bit          arrival [int];
+    int          refills;
+
+    refills = 0;
+    $display("[banks %0d] same-set refill", DIR_BANKS);
+    for (int delay = 0; delay < 16; delay++) begin
+      owner    = line_at(3, 140 + delay, 1);
+      request  = line_at(3, 140 + delay, 2);
+      response = line_at(3, 140 + delay, 3);
+      ctx_life = 0;
+      push(MT_PUTM, owner, result_word(1, ST_O, 0, 0, 0), 1, 6'd20);
+      wait_cycles(20);
+      owner_ctx = fill_ctx_of[owner];
+      release_writes(owner_ctx);
+      push(MT_PUTM, request, result_word(1, ST_S, 0, 0, 0), 1, 6'd21);
+      wait_cycles(20);
+      @(negedge clk);
+      stop = 1'b1;
+      push(MT_INV_ACK, response, result_word(1, ST_B, 0, 0, 0), 0, 0);
+      release_context(owner_ctx);
+      wait_cycles(delay);
+      @(negedge clk);
+      stop = 1'b0;
+      wait_cycles(30);
+
+      // A response that arrives before the request's prefetch may run first
+      if (!fill_cycle.exists(request)) begin
+        fail($sformatf("delay %0d: the held request did not start", delay));
+      end else begin
+        if (fill_ctx_of[request] == owner_ctx) refills++;
+        arrival[pop_cycle[response] - fill_cycle[request]] = 1;
+        if (fill_cycle.exists(response) && fill_cycle[response] > fill_cycle[request]) begin
+          fail($sformatf("delay %0d: a response to a refilled set started before the new run's writes", delay));
+        end
+        release_writes(fill_ctx_of[request]);
+        wait_cycles(30);
+        if (!fill_cycle.exists(response)) fail($sformatf("delay %0d: the response was not released", delay));
+      end
+      release_all();
+      ctx_life = 6;
+      wait_quiet(200);
+    end
+
+    // Arrival at fill_go, in the fill cycle and one cycle after it
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (!arrival.exists(offset)) fail($sformatf("no response arrived at offset %0d from the refill", offset));
+    end
+    if (refills == 0) fail("the request never refilled its set's context");
+  endtask
+
   // Opcodes without a valid entry
   task automatic test_drop();
     int bad_before;
@@ -604,6 +767,16 @@ module disp_dispatch_bench
     if (fill_cycle.exists(line_at(1, 80, 1)) || fill_cycle.exists(line_at(2, 81, 1)) || fill_cycle.exists(line_at(3, 82, 1))) fail("a dropped message started");
     if (pf_requests.exists(line_at(1, 80, 1))) fail("a dropped message was prefetched");
     if (!fill_cycle.exists(line_at(4, 83, 1))) fail("a message behind drops did not start");
+
+    // A response dropped at offset 6 is not counted, at another marked
+    // offset it is
+    bad_before = bad_seen;
+    push(MT_INV_ACK, line_at(5, 84, 1), result_word(0, ST_I, 0, 1, 0), 0, 0);
+    push(MT_RECALL_DATA, line_at(6, 85, 1), result_word(0, ST_I, 1, 1, 1), 1, 6'd18);
+    push(MT_INV_ACK, line_at(7, 86, 1), result_word(0, ST_I, 0, 0, 0), 0, 0);
+    wait_quiet(200);
+    if (bad_seen - bad_before != 1) fail($sformatf("%0d response drops counted, expected 1", bad_seen - bad_before));
+    if (fill_cycle.exists(line_at(5, 84, 1)) || fill_cycle.exists(line_at(6, 85, 1)) || fill_cycle.exists(line_at(7, 86, 1))) fail("a dropped response started");
   endtask
 
   // No buffer, no pop for GETS and GETM
@@ -689,6 +862,8 @@ module disp_dispatch_bench
     end
     for (int i = 0; i < 8; i++) begin
       ctx_timer[i]   = 0;
+      ctx_wtimer[i]  = 0;
+      ctx_wsent[i]   = 1'b0;
       ctx_running[i] = 1'b0;
       ctx_line[i]    = '0;
     end
@@ -707,6 +882,9 @@ module disp_dispatch_bench
     test_priority();
     test_kept_context();
     test_hold();
+    test_response_hold();
+    test_refill_hold();
+    test_pulse_arrival();
     test_drop();
     test_buffer_wait();
     test_rate();

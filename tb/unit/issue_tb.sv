@@ -72,6 +72,7 @@ module issue_tb;
   logic [5:0]          fill_buf;
   logic                fill_buf_valid;
   logic [7:0]          ctx_done;
+  logic [7:0]          ctx_written;
   logic                ctx_idle;
   logic [8*LINE_W-1:0] ctx_lines;
 
@@ -127,6 +128,7 @@ module issue_tb;
     .fill_buf       (fill_buf),
     .fill_buf_valid (fill_buf_valid),
     .ctx_done       (ctx_done),
+    .ctx_written    (ctx_written),
     .ctx_idle       (ctx_idle),
     .cf_rd_ctx      (cf_rd_ctx),
     .cf_rd_regs     (cf_rd_regs),
@@ -558,6 +560,8 @@ module issue_tb;
   // =========================================================================
 
   logic [7:0] running = '0;
+  logic [7:0] written_seen = '0;
+  int         written_cycle [8];
   int         finished = 0;
   int         done_cycle [8];
   int         fill_cycle [8];
@@ -585,6 +589,7 @@ module issue_tb;
     @(negedge clk);
     fill_valid = 1'b0;
     running[c] = 1'b1;
+    written_seen[c] = 1'b0;
   endtask
 
   task automatic start_random(input int c, input logic [8:0] pc, input logic [5:0] buffer,
@@ -739,6 +744,23 @@ module issue_tb;
 
       if ($countones(ctx_done) > 1) begin
         fail("two contexts end in one cycle");
+      end
+
+      // ctx_written once a run, at the latest with ctx_done
+      for (int c = 0; c < 8; c++) begin
+        if (ctx_written[c]) begin
+          if (!running[c]) begin
+            fail($sformatf("ctx_written of context %0d outside a run", c));
+          end
+          if (written_seen[c]) begin
+            fail($sformatf("ctx_written twice in one run of context %0d", c));
+          end
+          written_seen[c]  = 1'b1;
+          written_cycle[c] = cycle;
+        end
+        if (ctx_done[c] && !written_seen[c]) begin
+          fail($sformatf("context %0d ends before its ctx_written", c));
+        end
       end
 
       for (int c = 0; c < 8; c++) begin
@@ -900,16 +922,14 @@ module issue_tb;
 
   // An operation with random fields
   function automatic logic [63:0] random_fields(input logic [4:0] op, input int fin, input int rd,
-                                                input int sa, input int sb, input int func);
+                                                input int sa, input int sb, input int func, input int imm);
     int pa;
     int pb;
     int len;
-    int imm;
     int width;
     pa  = below(64);
     pb  = below(64);
     len = below(64);
-    imm = below(65536);
     // A branch compares both fields in place, with an immediate that fits
     if (op == OP_BR) begin
       pb    = pa;
@@ -924,12 +944,14 @@ module issue_tb;
   function automatic logic [63:0] random_slot(input int kind, input int rd, input int fin,
                                               input int target);
     logic [4:0] op;
+    int         imm;
     int         sa;
     int         sb;
     int         func;
     sa   = random_source();
     sb   = random_source();
     func = below(65536);
+    imm  = below(65536) | (kind == 4 ? 'h80 : 0);
     case (kind)
       0:       op = 5'(1 + below(6));
       1: begin
@@ -940,12 +962,16 @@ module issue_tb;
         end
       end
       2:       op = OP_DRD;
-      3:       op = OP_DWR;
+      3: begin
+        // Random handlers close at END only, and send class 1 only
+        op   = OP_DWR;
+        func = func & ~(1 << 9);
+      end
       4:       op = OP_SEND;
       5:       op = (below(2) == 0) ? OP_MRD : OP_MWR;
       default: op = (below(2) == 0) ? OP_NOP : 5'(13 + below(19));
     endcase
-    return random_fields(op, fin, rd, sa, sb, func);
+    return random_fields(op, fin, rd, sa, sb, func, imm);
   endfunction
 
   // A handler of length bundles from base; branches go forward only, so
@@ -1036,9 +1062,9 @@ module issue_tb;
         logic [63:0] second;
         logic [63:0] third;
         func   = (code == 4) ? variant : variant & 1;
-        first  = random_fields(5'(code), 0, 1, 0, 4, func);
-        second = random_fields(5'(code), 0, 3, 5, 1, func);
-        third  = random_fields(5'(code), 1, 2, 1, 6, func);
+        first  = random_fields(5'(code), 0, 1, 0, 4, func, below(65536));
+        second = random_fields(5'(code), 0, 3, 5, 1, func, below(65536));
+        third  = random_fields(5'(code), 1, 2, 1, 6, func, below(65536));
         load(base, NOP, first);
         load(base + 1, second, third);
         start_simple(0, base);
@@ -1228,6 +1254,53 @@ module issue_tb;
     end
   endtask
 
+  // A DWR with func[9] closes the access: ctx_written follows its delayed
+  // grant, and the class-0 send behind it does not wait for ctx_written.
+  // END closes a handler without the flag, but not an END that a taken
+  // branch overrides, so the second write of that handler is allowed.
+  task automatic test_closing();
+    int issued;
+    int sent;
+
+    grant_delay[0] = 9;
+    load(160, NOP, slot(OP_DWR, 0, 0, 0, 0, 0, 0, 0, 'h0005, 'h0202));
+    load(161, NOP, slot(OP_SEND, 0, 0, 4, 0, 3, 5, 0, 'h0010, 'h0001));
+    load(162, NOP, slot(OP_NOP, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+    issued = request_log.size();
+    sent   = msg_log.size();
+    start(2, 160, 64'h0123_4567_89AB_CDEF, 128'h0, 7'd5, 32'h0000_0100, 6'd33, 1'b1);
+    wait_idle(100);
+    checks++;
+    if (request_log.size() <= issued || msg_log.size() <= sent) begin
+      fail("closing handler: no DWR or no send");
+    end else begin
+      if (written_cycle[2] <= request_log[issued].at + 9 + 1) begin
+        fail($sformatf("ctx_written %0d cycles after a DWR granted after %0d",
+                       written_cycle[2] - request_log[issued].at, 9 + 1));
+      end
+      if (msg_log[sent].at >= written_cycle[2]) begin
+        fail("the class-0 send waited for ctx_written");
+      end
+      if (written_cycle[2] > done_cycle[2]) begin
+        fail("ctx_written after ctx_done");
+      end
+    end
+    grant_delay[0] = 0;
+
+    // END with a taken branch, then the closing END
+    load(170, slot(OP_BR, 1, 0, 0, 0, 0, 0, 0, 0, 171), slot(OP_DWR, 1, 0, 0, 0, 0, 0, 0, 'h0005, 'h0002));
+    load(171, NOP, slot(OP_DWR, 1, 0, 0, 0, 0, 0, 0, 'h0001, 'h0002));
+    issued = request_log.size();
+    start(3, 170, 64'h0123_4567_89AB_CDEF, 128'h0, 7'd5, 32'h0000_0100, 6'd33, 1'b1);
+    wait_idle(100);
+    checks++;
+    if (request_log.size() != issued + 2) begin
+      fail($sformatf("branch over END: %0d directory writes, expected 2", request_log.size() - issued));
+    end else if (written_cycle[3] <= request_log[issued + 1].at) begin
+      fail("branch over END: ctx_written before the second write");
+    end
+  endtask
+
   // Sends wait for room of their class
   task automatic test_send_room();
     int mark;
@@ -1316,6 +1389,7 @@ module issue_tb;
     test_directory_read(0);
     test_directory_read(3);
     test_end_waits();
+    test_closing();
     test_round_robin();
     test_send_room();
     for (int round = 0; round < 8; round++) begin
