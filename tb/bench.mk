@@ -18,11 +18,6 @@ BENCH_RUNS   := test=workload \
                 test=reset_core \
                 test=fabric
 
-# Counterexamples whose fixes are not yet in the design. These runs stay
-# out of BENCH_RUNS and design.json, because sign-off's mutant and coverage
-# checks need every listed run to pass.
-BENCH_PENDING_RUNS := test=fixes
-
 BENCH_VL_DIR := $(BENCH_BUILD)/verilator
 BENCH_VL_BIN := $(BENCH_VL_DIR)/$(BENCH_TOP)
 
@@ -37,7 +32,7 @@ define bench_verdict
   fi
 endef
 
-.PHONY: bench bench-verilator bench-fixes bench-cases bench-model
+.PHONY: bench bench-verilator bench-cases bench-model
 
 # Reference model self-test
 bench-model:
@@ -82,13 +77,3 @@ bench-verilator: bench-model $(BENCH_VL_BIN)
 	  awk "BEGIN { printf \"  %.2f s\\n\", $$end - $$start }"; \
 	done; \
 	exit $$failed
-
-# Pending runs in Verilator; a failure is reported as a miss
-bench-fixes: bench-model $(BENCH_VL_BIN)
-	@for run in $(BENCH_PENDING_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
-	  log=$(BENCH_BUILD)/verilator.$$run.log; \
-	  $(BENCH_VL_BIN) $$args > $$log 2>&1; \
-	  grep -E '^case .*: (pass|FAIL)' $$log; \
-	  $(call bench_verdict,$$log,$$run); \
-	done

@@ -177,8 +177,8 @@ def writeback_forward(s):
     s.clear_set(LINE_A)
 
 
-# The poison cases follow decision 7 of the protocol models, which the
-# reference model may not hold yet, so their answers are written out here.
+# The poison cases follow decision 7 of the protocol models. Their answers
+# are written out here, as the decision states them.
 
 def poison_response(s):
     s.case("model_poison_response")
@@ -301,6 +301,94 @@ def response_hold(s):
     s.clear_set(LINE_A)
     for line in owned:
         s.clear_set(line)
+
+
+def forward_hold(s):
+    s.case("model_forward_hold")
+    s.clear_set(LINE_A)
+    s.ahb_write(rm.A_BAD_MSG, 0)
+
+    owned = [((2 + n) << 4) | 1 for n in range(8)]
+    for line in owned:
+        s.clear_set(line)
+        s.request(rm.GETM, OWNER, line)
+    s.quiet()
+
+    # A in way 0 shared by stops 0 and 1, B in way 1 owned
+    s.request(rm.GETS, S0_0, LINE_A)
+    s.request(rm.GETS, S1_0, LINE_A)
+    s.request(rm.GETM, OWNER, LINE_B)
+    s.quiet()
+    s.check_set(LINE_A)
+
+    out = s.request(rm.GETS, S1_0, LINE_C)
+    s.quiet()
+    invs = gc.forwards(out, rm.INV)
+    assert len(invs) == 2 and all(inv.line == LINE_A for inv in invs)
+
+    # GETS B finds B owned and waits to send its forward
+    s.hold(gc.H_TX0)
+    forwards = []
+    for line in owned:
+        out = s.request(rm.GETS, READER, line, gap=1)
+        forwards += gc.forwards(out, rm.FWD_GETS)
+    s.wait(200)
+    out = s.request(rm.GETS, S0_1, LINE_B)
+    forward_b = gc.forwards(out, rm.FWD_GETS)
+    assert len(forward_b) == 1
+    s.wait(200)
+
+    # INV_ACK A of the other way runs meanwhile
+    stop1 = [inv for inv in invs if inv.dst_x == 1][0]
+    stop0 = [inv for inv in invs if inv.dst_x == 0][0]
+    s.answer(stop1)
+    s.wait(300)
+    s.check_set(LINE_A)
+
+    s.hold(0)
+    s.quiet()
+    for forward in forwards + forward_b:
+        s.send(own_data(s, forward), s.new_data(OWNER))
+    s.answer(stop0)
+    s.quiet()
+    s.check_set(LINE_A)
+    s.ahb_read(rm.A_BAD_MSG, expect=0)
+    s.clear_set(LINE_A)
+    for line in owned:
+        s.clear_set(line)
+
+
+def last_ack_response(s):
+    s.case("model_last_ack_response")
+    s.clear_set(LINE_A)
+
+    # A in way 0 shared by stops 0 and 1, B in way 1 owned and forwarded
+    s.request(rm.GETS, S0_0, LINE_A)
+    s.request(rm.GETS, S1_0, LINE_A)
+    s.request(rm.GETM, OWNER, LINE_B)
+    s.quiet()
+    out = s.request(rm.GETS, S1_0, LINE_C)
+    s.quiet()
+    invs = gc.forwards(out, rm.INV)
+    assert len(invs) == 2
+    out = s.request(rm.GETS, S0_1, LINE_B)
+    s.quiet()
+    forward_b = gc.forwards(out, rm.FWD_GETS)[0]
+
+    # The last INV_ACK takes the branch to its second write, and the owner's
+    # answer of the same set arrives in the next cycle
+    s.answer(invs[0])
+    s.quiet()
+    s.answer(invs[1])
+    s.send(own_data(s, forward_b), s.new_data(OWNER))
+    s.quiet()
+    s.check_set(LINE_A)
+    s.raw_check(LINE_A, 0)
+    out = s.request(rm.GETS, S1_0, LINE_C)
+    assert [m.msg_type for m, _, _ in out.messages] == [rm.DATA_S]
+    s.quiet()
+    s.check_set(LINE_A)
+    s.clear_set(LINE_A)
 
 
 # ===========================================================================
@@ -534,24 +622,22 @@ def scrub_merge(s):
 # ===========================================================================
 
 
-def build(name, banks):
-    if name == "model":
-        script = ModelScript("Protocol model counterexamples, %d banks"
-                             % banks, banks)
-        gc.load_image(script, PIPE_DIR)
-        late_inv(script)
-        writeback_forward(script)
-        result_forward(script)
-        drain_cycle3(script)
-        oldest_first(script)
-        write_buffer_full(script)
-        scrub_merge(script)
-    else:
-        script = ModelScript("Counterexamples whose fixes are not yet in the "
-                             "design, %d banks" % banks, banks)
-        response_hold(script)
-        poison_response(script)
-        poison_writeback(script)
+def build(banks):
+    script = ModelScript("Protocol model counterexamples, %d banks" % banks,
+                         banks)
+    gc.load_image(script, PIPE_DIR)
+    late_inv(script)
+    writeback_forward(script)
+    result_forward(script)
+    drain_cycle3(script)
+    oldest_first(script)
+    write_buffer_full(script)
+    scrub_merge(script)
+    last_ack_response(script)
+    response_hold(script)
+    forward_hold(script)
+    poison_response(script)
+    poison_writeback(script)
     return script
 
 
@@ -562,16 +648,15 @@ def main():
     parser.add_argument("--trace", action="store_true")
     args = parser.parse_args()
     build_pipe()
-    for name in ("model", "model_fixes"):
-        for banks in gc.BANK_COUNTS:
-            script = build(name, banks)
-            path = os.path.join(args.out, "%s_b%d.hex" % (name, banks))
-            script.write(path, "tests/gen_model_cases.py")
-            if args.trace:
-                print("\n".join(script.trace))
-            if args.list:
-                print("%s: %d cases, %d records" % (path, script.cases,
-                                                    len(script.lines)))
+    for banks in gc.BANK_COUNTS:
+        script = build(banks)
+        path = os.path.join(args.out, "model_b%d.hex" % banks)
+        script.write(path, "tests/gen_model_cases.py")
+        if args.trace:
+            print("\n".join(script.trace))
+        if args.list:
+            print("%s: %d cases, %d records" % (path, script.cases,
+                                                len(script.lines)))
     return 0
 
 
