@@ -70,9 +70,7 @@ if {![info exists ::scan_free] || !$::scan_free} {
     port_budget clk  scan_en 250
     port_budget hclk scan_en 750 -add_delay
 } else {
-    # The layout flow times scan_en from clk alone. It changes only between
-    # shift and capture, so it gets the 10 ns of a shift period for setup.
+    # The layout flow times scan_en from clk alone, in one cycle, through
+    # its buffer tree.
     port_budget clk scan_en 250
-    set_multicycle_path 12 -setup -from [get_ports scan_en]
-    set_multicycle_path 11 -hold  -from [get_ports scan_en]
 }

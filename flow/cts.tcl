@@ -32,10 +32,43 @@ set_propagated_clock [all_clocks]
 save_stage $stem/tree
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+
+# A shift path has no logic, so a flop whose neighbour hangs on another leaf
+# misses hold at FF by the skew between the leaves. The chains keep their
+# flops and are stitched again leaf by leaf, and the new shift nets are
+# buffered where they run long.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set leaves [open $stem/leaves.tsv w]
+puts $leaves "flop\tleaf\tx\ty\tarrival"
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![info exists arrival($leaf)]} {
+        set arrival($leaf) [late_arrival [get_pins [$inst getName]/CLK] ff]
+        if {$arrival($leaf) eq ""} { set arrival($leaf) 0 }
+    }
+    set box [$inst getBBox]
+    puts $leaves [format "%s\t%s\t%.3f\t%.3f\t%.1f" [$inst getName] [$leaf getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        $arrival($leaf)]
+}
+close $leaves
+
+exec {*}$::env(PYTHON) flow/scan_chains.py --flops $::env(SCAN_FLOPS) --plan $::env(SCAN_PLAN) \
+    --chains $::env(SCAN_CHAINS) --order $::env(SCAN_ORDER) --leaves $stem/leaves.tsv \
+    --out $stem/chains.tsv --report $stem/chains.txt
+set ::env(SCAN_ORDER) $stem/chains.tsv
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+repair_design
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
-estimate_parasitics -placement
 repair_timing -setup
 # Only ends that miss the margin are padded.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only

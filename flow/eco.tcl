@@ -4,9 +4,10 @@
 
 # The edits come from ECO_EDITS, a Tcl file of netlist and placement
 # commands. Without one the round only mends what is left: unbuffered
-# ports, slew and load limits and failing paths. Unchanged cells are
-# locked while the new ones are legalized, and only the nets whose pins
-# changed or moved are routed again. The final stage starts from here.
+# ports, slew and load limits and failing paths, timed on the extracted
+# wires. Unchanged cells are locked while the new ones are legalized, and
+# only the nets whose pins changed or moved are routed again. The final
+# stage starts from here.
 
 source flow/setup.tcl
 source flow/timing_report.tcl
@@ -29,7 +30,25 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# The routed wires are extracted and read for each corner on its own, as
+# sign-off times them. Nets that the round adds or changes are estimated.
 estimate_parasitics -global_routing
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $stem/route.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $stem/route.spef
+}
+report_stage_timing $stem/route_timing
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
@@ -49,12 +68,17 @@ foreach port [get_ports -quiet *] {
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] -buffer_name port_buffer -net_name port_net
     }
 }
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Only failing paths are touched, so that a clean layout stays as it is:
 # setup repair changes a few cells at a time without moving others, and
 # hold repair pads only the ends that miss the margin.
 repair_timing -setup -few_cells -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+
+# A delay cell put in here can drive more than its slew limit allows, so
+# slew is mended once more, and hold again where that made an end miss.
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # Only new and resized cells move.
@@ -97,5 +121,4 @@ global_route -end_incremental
 detailed_route -output_drc $stem/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 save_stage $stem/eco
-estimate_parasitics -global_routing
 report_stage_timing $stem/timing

@@ -19,7 +19,9 @@ save_stage $stem/scan
 # Repair
 # --------------------------------------------------------------------------
 
-# The fan-out limit buffers scan_en and the reset tree's last stage.
+# Every input but the clocks gets a buffer of its own at the pin. The
+# fan-out limit then buffers scan_en and the reset tree's last stage.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design

@@ -9,6 +9,11 @@ import sys
 
 COLUMN = 5.0
 
+# Leaf order after the tree: leaves looked ahead, and the later arrival in
+# ps at FF that a step between leaves may have
+LOOKAHEAD = 6
+STEP_SKEW = 2.0
+
 
 def read_flops(path):
     flops, ports = [], {}
@@ -68,6 +73,55 @@ def keep_stages(chain):
     return chain
 
 
+def read_order(path):
+    chains = {}
+    for line in open(path).read().split("\n")[1:]:
+        if line:
+            chain, position, name = line.split("\t")
+            chains.setdefault(int(chain), []).append(name)
+    return [chains[index] for index in sorted(chains)]
+
+
+def read_leaves(path):
+    leaves = {}
+    for line in open(path).read().split("\n")[1:]:
+        if line:
+            name, leaf, x, y, arrival = line.split("\t")
+            leaves[name] = (leaf, float(x), float(y), float(arrival))
+    return leaves
+
+
+def by_leaf(chain, leaves):
+    """Keeps each chain's flops, and puts the flops of one clock leaf together."""
+    # Shift paths have no logic, so a neighbour on another leaf of the tree
+    # misses hold by the skew between the leaves and takes delay cells.
+    # Leaves are taken in the order in which the chain first reached them,
+    # but of the next few the first one clocked no later than the current
+    # leaf goes ahead, so that the step between leaves meets hold too. Each
+    # leaf is walked by nearest neighbour.
+    groups = {}
+    for flop in chain:
+        leaf, flop["x"], flop["y"], arrival = leaves[flop["name"]]
+        groups.setdefault(leaf, []).append(flop)
+    arrivals = {flop_leaf: leaves[flops[0]["name"]][3] for flop_leaf, flops in groups.items()}
+    waiting = list(groups)
+    order = []
+    current = None
+    while waiting:
+        pick = waiting[0]
+        if current is not None:
+            for leaf in waiting[:LOOKAHEAD]:
+                if arrivals[leaf] <= arrivals[current] + STEP_SKEW:
+                    pick = leaf
+                    break
+        waiting.remove(pick)
+        group = groups[pick]
+        start = (order[-1]["x"], order[-1]["y"]) if order else (group[0]["x"], group[0]["y"])
+        order.extend(nearest_chain(group, start))
+        current = pick
+    return order
+
+
 def length(chain, start, end):
     points = [start] + [(f["x"], f["y"]) for f in chain] + [end]
     return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
@@ -80,6 +134,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--order", help="chains to regroup by clock leaf")
+    parser.add_argument("--leaves", help="flop, clock leaf net, x, y and the leaf's arrival after the tree")
     args = parser.parse_args()
 
     flops, ports = read_flops(args.flops)
@@ -102,6 +158,13 @@ def main():
         start += size
     chains.append(keep_stages(nearest_chain(fabric, ports[f"scan_in[{core_chains}]"])))
 
+    # After the tree the chains keep their flops and are regrouped by leaf.
+    if args.order:
+        named = {f["name"]: f for f in flops}
+        leaves = read_leaves(args.leaves)
+        chains = [keep_stages(by_leaf([named[name] for name in chain], leaves))
+                  for chain in read_order(args.order)]
+
     if any(chain[-1]["crossing"] for chain in chains):
         sys.exit("scan_chains.py: a chain still ends on a crossing flop")
 
@@ -118,6 +181,13 @@ def main():
             out.write(f"{index:<7}{chain[0]['domain']:<8}{len(chain):>7}{wire:>10.0f}\n")
         sizes = [len(c) for c in chains[:core_chains]]
         out.write(f"\nclk chains {min(sizes)} to {max(sizes)} flops, hclk chain {len(chains[-1])}\n")
+        if args.order:
+            changes = sum(1 for chain in chains for a, b in zip(chain, chain[1:])
+                          if leaves[a["name"]][0] != leaves[b["name"]][0])
+            late = sum(1 for chain in chains for a, b in zip(chain, chain[1:])
+                       if leaves[b["name"]][3] > leaves[a["name"]][3] + STEP_SKEW)
+            out.write(f"neighbours on different clock leaves: {changes}, clocked later by over "
+                      f"{STEP_SKEW:.0f} ps: {late}\n")
     print(f"scan_chains.py: {len(flops)} flops in {len(chains)} chains")
 
 
