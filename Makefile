@@ -34,22 +34,30 @@ CI_STEPS := lint ucode-check unit-dir unit-disp unit-issue unit-periph \
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 
-.PHONY: unit signoff-bench signoff-early signoff
+.PHONY: unit signoff-bench signoff-early signoff release
 
 unit: unit-dir unit-disp unit-issue unit-periph
 
 # Sign-off of the sources: lock, design, the bench, its coverage and mutants
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed layout, before routing
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off of the routed layout, then the project's own checks
+# The whole sign-off of the routed layout, then the project's own checks.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks
+
+# The release bars on the same build, then the hand-off views and reports
+release: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+	$(MAKE) --no-print-directory views e2 e3 drawing
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
