@@ -333,6 +333,8 @@ module gaida_dnc_tb;
   longint     mem_reads;
   longint     mem_writes;
   longint     read_commands;
+  int         read_grants;
+  longint     read_done_cycle;
 
   // Drive values, applied at the end of each cycle
   logic         d_rx_hdr_valid;
@@ -558,6 +560,7 @@ module gaida_dnc_tb;
     wbeat_q.delete();
     rd_active = 1'b0;
     rd_beat = 1'b0;
+    read_grants = 0;
     hop_q.delete();
     retry_q.delete();
     for (int i = 0; i < 3; i++)
@@ -613,6 +616,7 @@ module gaida_dnc_tb;
       if (rd_beat) begin
         rd_active = 1'b0;
         rd_beat = 1'b0;
+        read_done_cycle = cycle;
         void'(cmd_q.pop_front());
       end else begin
         rd_beat = 1'b1;
@@ -642,8 +646,11 @@ module gaida_dnc_tb;
       end
       mem[line] = value;
     end
-    if (!rd_active && !hold[H_RD] && cmd_q.size() > 0 && cmd_q[0].op == 2'b01
+    if (!rd_active && (!hold[H_RD] || read_grants > 0) && cmd_q.size() > 0
+        && cmd_q[0].op == 2'b01
         && cycle >= longint'(cmd_q[0].accepted) + mem_latency) begin
+      if (hold[H_RD])
+        read_grants--;
       rd_active = 1'b1;
       rd_beat = 1'b0;
       rd_value = memory_of(cmd_q[0].line);
@@ -2362,6 +2369,7 @@ module gaida_dnc_tb;
     run_script($sformatf("tests/cases/directed_b%0d.hex", dir_banks));
     test_masked_write_held();
     test_buffer_pool();
+    test_buffer_timing();
     run_script($sformatf("tests/cases/model_b%0d.hex", dir_banks));
   endtask
 
@@ -2602,6 +2610,90 @@ module gaida_dnc_tb;
       foreach (held[i])
         ahb_expect(A_ENTRY + entry_base(held[i]) + 8 + 4, 32'h0, 32'h180);
     end
+    scripted = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Buffer release timing, one held read at a time
+  // -------------------------------------------------------------------------
+
+  // Cycles from the second beat of a read, whose parked reply frees the
+  // last buffer beyond the spare eight, to the class-0 receive credit of
+  // the GETS that dispatch then takes
+  localparam int FREE_TO_CREDIT = 18;
+  localparam int TIMING_STEPS   = READ_FIFO;
+
+  task automatic test_buffer_timing();
+    header_t     no_requester;
+    header_t     hdr;
+    logic [25:0] line;
+    logic [6:0]  core;
+    longint      pulses;
+    longint      beat;
+    int          credits;
+    int          requests;
+    string       title;
+
+    no_requester = '1;
+    no_requester[65:48] = '0;
+    scripted = 1'b1;
+    flits_mark = tx_flits;
+    title = "buffer release timing";
+    phase = title;
+
+    // Fill the pool, then keep one GETS waiting for every read let through
+    hold[H_RD] = 1'b1;
+    read_grants = 0;
+    pulses = rx_pulses[0];
+    requests = BUFFERS - BUFFER_SPARE + TIMING_STEPS;
+    for (int i = 0; i < requests; i++) begin
+      line = line_at(i % 8, 220 + i / 8, 90);
+      core = 7'({i[4:0], 2'((i / 32) % 3)});
+      hdr = make_header(place_of(core), node_id, T_GETS, 8'(i), line, '0,
+                        '0, '0);
+      push_request(hdr, '0, cycle);
+      expect_message(make_header(node_id, place_of(core), T_DATA_S, 8'(i),
+                                 line, '0, '0, '0),
+                     no_requester, memory_of(line));
+      expect_memory(2'b01, line, '0);
+    end
+    wait_still(400, 20000, title);
+    checks++;
+    if (rx_pulses[0] - pulses != BUFFERS - BUFFER_SPARE)
+      fail($sformatf("%0d GETS taken with the read data held, not %0d",
+                     rx_pulses[0] - pulses, BUFFERS - BUFFER_SPARE));
+
+    // Each read frees its buffer once its reply has left, and exactly one
+    // waiting GETS must be taken at a fixed distance from its last beat.
+    // The reads return in the order of the GETS, and dispatch took the
+    // highest buffers first, so the early reads free 63, 62 and onward.
+    for (int step = 0; step < TIMING_STEPS; step++) begin
+      pulses = rx_pulse_cycle.size();
+      beat = read_done_cycle;
+      read_grants = 1;
+      for (int wait_cycles = 0; read_done_cycle == beat; wait_cycles++) begin
+        @(negedge clk);
+        if (wait_cycles > 1000) begin
+          fail($sformatf("read %0d never returned", step));
+          break;
+        end
+      end
+      beat = read_done_cycle;
+      clk_wait(3 * FREE_TO_CREDIT);
+      credits = rx_pulse_cycle.size() - int'(pulses);
+      checks++;
+      if (credits != 1)
+        fail($sformatf("read %0d freed its buffer and %0d GETS were taken, not 1",
+                       step, credits));
+      else if (rx_pulse_cycle[pulses] - beat != FREE_TO_CREDIT)
+        fail($sformatf("read %0d freed its buffer and the GETS credit came %0d cycles after its last beat, not %0d",
+                       step, rx_pulse_cycle[pulses] - beat, FREE_TO_CREDIT));
+    end
+    note($sformatf("%s: %0d held reads returned one at a time", title,
+                   TIMING_STEPS));
+
+    hold[H_RD] = 1'b0;
+    script_quiet(64, 30000, title);
     scripted = 1'b0;
   endtask
 
