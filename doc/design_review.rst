@@ -14,7 +14,8 @@ in it, each working concrete cases through it. Every finding below gives
 the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings DR-18 to DR-22 came from a second
 reading of the plan, and DR-23 to DR-26 from the implementation's own
-runs. The protocol models' findings are in section 2.
+runs. The protocol models' findings are in section 2, and the review of
+the change that fixed DR-27 in section 3.
 
 The table lists every finding.
 
@@ -255,30 +256,32 @@ its fix and its state.
      - An INV_ACK held by the same-set hold behind a request context that
        waits for class-0 transmit room deadlocks the victim case.
      - serious
-     - A response waits for a context only until its directory writes are
-       granted. Not yet in the RTL: open item.
-     - message model (victim size); bench case model_response_hold not
-       yet a run
+     - A response waits for a running context of its set only until that
+       context has closed its directory access and its writes are granted
+       (Specification, sections 4.4 and 5.4). The change had its own
+       review, section 3.
+     - bench case model_response_hold; dispatch and issue unit benches;
+       assertions in issue and dispatch; assembler refusal tests
    * - DR-28
      - An INV that reaches a stop before the DATA_S of an open GETS left
        the reader with a copy while another core owned the line.
      - serious
      - The reader uses that DATA_S once and keeps no copy (a core rule).
-     - message model; bench case model_late_inv not yet a run
+     - message model; bench case model_late_inv
    * - DR-29
      - An agent that treated an INV at a stop holding a writeback buffer
        as an error failed a correct sequence.
      - moderate
      - The agent leaves a writeback buffer alone (a core rule).
-     - message model; bench case model_writeback_forward not yet a run
+     - message model; bench case model_writeback_forward
    * - DR-30
      - OWN_DATA_M at offset 6 is dropped, and its requester waits for
        ever.
      - serious
-     - Answer the requester with ERROR. Not yet in the microcode: open
-       item.
-     - message model (poison size); bench case model_poison_response not
-       yet a run
+     - OWN_DATA_S and OWN_DATA_M at offset 6 answer the requester with
+       ERROR and drop the data. Drops at offset 6 do not count in BAD_MSG.
+     - bench cases model_poison_response and model_poison_writeback;
+       handler check; reference model self-test
    * - DR-31
      - A forward reached a core whose PUTM had got ERROR and had freed
        its writeback buffer.
@@ -294,3 +297,78 @@ its fix and its state.
      - The plan's pipeline passed as first specified; the model now holds
        the bank as built (buffer searched in cycle 3), which passes too.
      - pipeline model; bank unit bench; bench collision cases
+
+3. Review of the response hold change
+=====================================
+
+The fix of DR-27 changes the architecture, so its specification text was
+read, before the RTL was written, by a reviewer who had no part in it.
+The reviewer checked every start of the handler source against the rule
+and found no deadlock or write-ordering fault in it, and asked for the
+changes in the table. No simulation or model run was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - DR-33
+     - A taken branch overrides END, so a context that closes at its END
+       bundle would signal its writes between INV_ACK's two directory
+       writes.
+     - moderate
+     - A context closes on an END that takes effect.
+     - issue unit bench (closing on an overridden END is caught);
+       assembler test close_branch_end
+   * - DR-34
+     - The rule on class-0 sends did not say that the closing bundle holds
+       none, cancelled or not.
+     - minor
+     - The closing bundle and every one before it hold no class-0 send.
+     - assembler refusal close_send
+   * - DR-35
+     - A memory read or write after closing is safe only by an unstated
+       rule about busy lines.
+     - moderate
+     - The assembler refuses MRD and MWR after closing; GETM start 1 is
+       rearranged to close with its memory read.
+     - assembler refusal close_memory; handler check
+   * - DR-36
+     - The hold table did not cover a dropped older response, a context
+       between its fill decision and its start, or a context that has
+       already signalled its writes.
+     - minor
+     - Specification, section 4.4 defines each.
+     - dispatch unit bench (responses at the fill decision, the fill
+       cycle and one cycle later)
+   * - DR-37
+     - A handler with class-0 sends and no directory write could not
+       close before its sends.
+     - minor
+     - A write that sets no field closes; ``last`` is refused outside a
+       directory write.
+     - assembler refusal last_option
+   * - DR-38
+     - The guarantee holds only for handler images that the assembler
+       accepts, and handlers can be written over the AHB port.
+     - moderate
+     - Specification, section 5.4 and the interface document say so.
+     - none (a written rule)
+   * - DR-39
+     - Responses may overtake a waiting request without a bound in the
+       text.
+     - minor
+     - At most 64 responses (two ways of 32 stops) overtake; section 4.4.
+     - stress run
+   * - DR-40
+     - The testbench should check the rule itself, not only the model's
+       case.
+     - moderate
+     - Assertions in issue and dispatch; bench checks of the response
+       release and of class-1 progress with class-0 credits withheld.
+     - issue and dispatch assertions; bench runs directed and stress
+

@@ -744,8 +744,8 @@ mesh receive         no credit is returned during reset or the walk; the eight i
 mesh transmit        valid low during reset; credits counted from the first cycle
                      after the pin's release (through the two delay flops)
 memory controller    valid low and mc_rd_ready low during reset and the walk
-AHB-Lite, core reset a held or new transfer ends with ERROR while the core is not ready
-AHB-Lite, hclk reset ahb_hreadyout high from the third hclk cycle of hresetn low; the
+AHB, core reset      a held or new transfer ends with ERROR while the core is not ready
+AHB, hclk reset      ahb_hreadyout high from the third hclk cycle of hresetn low; the
                      first transfer after reset waits until the flush is acknowledged
 ===================  ==================================================================
 
@@ -758,8 +758,11 @@ The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 10 ns, ``scan_en`` is 1 and every clock gate is open through its test
 enable. The scan chains do not cross domains: chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``hclk`` flops. The chains are stitched by
-placement, and the scan flop has only an inverted output, so a chain of
-odd length inverts. ``scan_out`` is defined only while ``scan_en`` is 1;
+placement and ordered again by clock-tree leaf once the tree is built, so
+that neighbours in a chain share a leaf where they can. The scan flop has
+only an inverted output, so a chain of odd length inverts. The layout
+times ``scan_en`` from ``clk`` in one cycle through its own buffer tree,
+so shift and capture may follow each other at any edge. ``scan_out`` is defined only while ``scan_en`` is 1;
 in functional mode a chain may end on a data register without reset, and
 its output is then unknown until that register is written.
 
@@ -774,12 +777,15 @@ its optimisation allows (design review DR-23).
 10. Floorplan
 =============
 
-The core is sized from the synthesized standard-cell area with the scan
-flops counted (16,905 um2 at 8 banks) plus the macro area (16,269 um2) at
-the specification's 62% starting utilization, square within an aspect
-ratio of 1.2. Each region is sized from its own units' synthesized area at
-no more than 65% local density. Table 10.1 gives the outline, as the flow
-computes it from the synthesized netlist.
+The outline was fixed at RTL freeze, where the synthesized standard-cell
+area with the scan flops counted (16,905 um2 at 8 banks) plus the macro
+area (16,269 um2) filled the core to the specification's 62% starting
+utilization, square within an aspect ratio of 1.2. Since then the flow
+takes the core size from its settings rather than from the netlist, so
+the die stays within 55,570 um2, and a later netlist changes only the
+utilization, which the flow's check holds within one point of 62%. Each
+region is sized from its own units' synthesized area at no more than 65%
+local density. Table 10.1 gives the outline at the freeze.
 
 =====================  =============================================
 Item                   Value
@@ -852,24 +858,26 @@ at 0.63 V, which is 287 mA on each net. The specification allows a static
 drop of 3% (18.9 mV), and the grid is designed for 2.5% (15.8 mV). The
 macros take 156.6 mW of the total, with the power that the specification
 assumes for them, and the eight line buffers alone 62.7 mW. The south
-macro row thus draws 100 mA over about 130 x 28 um, seven times the die's
+macro row thus draws 100 mA over about 130 x 28 um, five times the die's
 mean current density, and sets the grid.
 
 The top level feeds the block through straps of its own on the layer
 above M9. They cross the block from east to west, 2 um wide, with a strap
-of each net every 43.2 um and the VSS straps halfway between the VDD
-straps, and each joins every M9 strap of its net that it crosses through
-a via array. The block's abstract gives each M9 strap as a supply pin over
-its whole length, so the top level's straps may lie at any height. The
-drop analysis feeds each net at these crossings, at two points across
-each top-level strap, which makes 468 feed points on each net. The drop
-from the top level's bumps to its straps belongs to the top level's own
-budget.
+of each net every 43.2 um, and each joins every M9 strap of its net that
+it crosses through a via array. The lowest VDD strap lies 10.8 um above
+the block's south edge and the lowest VSS strap 16.2 um, so that a strap of
+each net crosses the line-buffer row (2.16 to 30.16 um) near its middle.
+The top level must keep that phase. The block's abstract gives each M9 strap
+as a supply pin over its whole length, so the top level's straps land on
+pin shapes wherever they cross. The drop analysis feeds each net at these
+crossings, at two points across each top-level strap, which makes 468
+feed points on each net. The drop from the top level's bumps to its
+straps belongs to the top level's own budget.
 
 Table 11.1 lists the grid. Cuts stand 0.114 um apart in every stack,
 because the V8 pitch that the grid generator picks by itself breaks the
-deck, and each stack is two cuts across, so that M3 to M7 stay free for
-signals.
+deck, and each stack is at most two cuts across (V5 has one), so that M3
+to M7 stay free for signals.
 
 =========  ===================================================  ========  ==============
 Layer      Shapes                                               Width     Pitch, each net
@@ -878,6 +886,8 @@ M1, M2     rails on every row                                   0.018 um  0.54 u
 V2 to V8   a stack where a rail crosses an M9 strap of its net  2 cuts    5.4 um
 V4 to V8   a stack where a macro's M4 supply bar crosses an     2 cuts    5.4 um
            M9 strap of its net
+V4 to V7   a stack in the middle of each line buffer's supply   2 cuts    one a bar
+           bar, up to its M8 line
 M8         a line on every rail and on every macro supply bar   0.2 um    0.54 um on rows
            that has a stack
 M9         straps, VDD and VSS in turn                          1.7 um    5.4 um
@@ -887,9 +897,15 @@ The M8 lines carry current across from one M9 strap to the next, where
 the drop analysis would otherwise find each M9 strap fed only at the
 crossings. M8 cannot carry straps of the usual width, because a wide M8
 strap of one net would cut off every stack of the other net beneath it.
-At the 5.4 um pitch every line buffer, 8.36 um wide, holds two straps of
-each net, so the current of each of its supply bars divides between two
-stacks.
+At the 5.4 um pitch a line buffer, 8.36 um wide, holds three straps. The
+floorplan places every line buffer so that two of them are VSS straps, so
+that all eight are fed alike. The analysis draws a macro's current from
+the middle of each supply bar, and the 0.096 um bar loses 5 ohm a micron
+on the way to a stack, so every bar of a line buffer also has a stack in
+its middle, which its M8 line joins to the M9 straps. The other macros
+draw a fifth of a line buffer's current a bar and have none. Line buffers
+that stand back to back keep 2.16 um apart, because the grid generator
+joins no bar to a strap that lies in the neighbouring macro's halo.
 
 Table 11.2 shares the worst drop out between the parts of the grid, from
 the flow's own analysis of the hold-missed placement with the sign-off's
@@ -907,6 +923,12 @@ M9 fed at the crossings, cells          14.5 mV       6.6 mV
 The remaining drop is nearly all in the line buffers' own path: the two
 cuts of each stack and the M4 bar from the stack to the middle of the
 macro, where the analysis draws the macro's current.
+
+With the stacks in the middle of the bars, the line buffers apart and on
+two VSS straps each, and the feed phase above, the flow's own analysis of
+the ir-grid-2 layout reads 16.6 mV (2.64%) on VDD and 11.7 mV (1.86%) on
+VSS, both at line buffer 4. The sign-off's figures for that layout are not
+yet in.
 
 12. Timing budgets
 ==================
@@ -1197,45 +1219,44 @@ what the node sends against the protocol of section 4 and the register map
 of the interface document. Directed cases are scripts generated from the
 reference model by ``tests/gen_cases.py`` and ``tests/gen_model_cases.py``.
 Each script case prints its name with ``pass`` or ``FAIL`` when it ends,
-and every failing check names its case.
+and every failing check names its case. Probes bound to some units check
+rules that the ports do not show (section 17.3).
 
 17.1 Runs
 ---------
 
-Sign-off runs the bench once for each run of table 17.1 except ``fixes``.
-That run is kept out of the list until the design holds decisions 1 and 7
-of the protocol models, because the mutant and coverage checks need every
-listed run to pass. ``make bench-fixes`` runs it and reports a miss without
-failing. Table 17.1 lists the runs.
+Sign-off runs the bench once for each run of table 17.1, and every run
+must pass. Table 17.1 lists the runs.
 
 ================================  =====================================================  =======
 Run                               Content                                                Cycles
 ================================  =====================================================  =======
-``test=workload``                 sustained workload, memory latency 60                  12,751
-``test=workload mem_latency=80``  the same at a memory latency of 80                     13,024
-``test=directed``                 handler, victim, register, collision and ECC cases,    118,157
-                                  test handlers, the buffer pool, the model cases
-``test=stress``                   collisions and back-pressure in random traffic         62,199
-``test=reset_core``               ``rst_n`` in mid-traffic, credits after the walk       20,455
-``test=fabric``                   ``hresetn`` in mid-traffic, handler swap, BAD_MSG      29,366
-``test=fixes``                    the three cases of section 17.3                        10,795
+``test=workload``                 sustained workload, memory latency 60                  12,856
+``test=workload mem_latency=80``  the same at a memory latency of 80                     13,186
+``test=directed``                 handler, victim, register, collision and ECC cases,    133,044
+                                  test handlers, the buffer pool and its release
+                                  timing, the model cases
+``test=stress``                   collisions and back-pressure in random traffic         60,177
+``test=reset_core``               ``rst_n`` in mid-traffic, credits after the walk       21,010
+``test=fabric``                   ``hresetn`` in mid-traffic, handler swap, BAD_MSG      29,561
 ================================  =====================================================  =======
 
-The cycle counts are from Verilator on the RTL of commit 27ba525 with this
-bench. The workload runs give ``request_interval`` 1.917 at a memory
-latency of 60 and 1.981 at 80, in Verilator and in the simulator alike.
+The cycle counts are from Verilator on the RTL of commit e2fe726 with this
+bench, where the six runs took 9.5 s together, with a sign-off run
+sharing the machine for part of that time. The workload runs
+give ``request_interval`` 1.894 at a memory latency of 60 and 1.970 at
+80, in Verilator and in the simulator alike.
 
 17.2 Protocol model cases
 -------------------------
 
-Each counterexample of the protocol models that the design already
-handles is a case of the ``directed`` run. The bank cases run test
-handlers (``tests/cases/pipe.uc``) that place a handler write and its
-reads of one entry a fixed number of bundles apart, and return each read
-result in the line field of RETRY messages. The bank's flag and buffer
-occupancy are not visible at the ports, so those cases check the value
-that every read returns and the stored words once the bank is idle. Table
-17.2 lists the cases.
+Each counterexample of the protocol models is a case of the ``directed``
+run. The bank cases run test handlers (``tests/cases/pipe.uc``) that place
+a handler write and its reads of one entry a fixed number of bundles
+apart, and return each read result in the line field of RETRY messages.
+The bank's flag and buffer occupancy are not visible at the ports, so
+those cases check the value that every read returns and the stored words
+once the bank is idle. Table 17.2 lists the cases.
 
 =========================  ====================================================================
 Case                       Checks
@@ -1259,6 +1280,20 @@ model_write_buffer_full    three contexts each write both ways of their set, one
 model_scrub_merge          a planted single-bit error, then DWR with a DRD one and then two
                            bundles behind: both reads return the update, and the stored word is
                            the update with good check bits
+model_last_ack_response    the last INV_ACK of a victim takes the branch to its second write, and
+                           OWN_DATA_S of the other way arrives in the next cycle: both ways and
+                           the stored word are as the model gives, and the retried GETS gets
+                           DATA_S
+model_response_hold        with class-0 transmit credits withheld, GETM B waits to send INV to
+                           twelve stops; INV_ACK A of the same set must run meanwhile, so entry
+                           A shows only stop 0 as a sharer before the credits return
+model_forward_hold         with class-0 transmit credits withheld, GETS B finds B owned and
+                           waits to send FWD_GETS; INV_ACK A of the other way must run
+                           meanwhile, as the set check shows before the credits return
+model_poison_response      OWN_DATA_M for an entry made uncorrectable gets ERROR to the
+                           requester, no memory write and BAD_MSG 0; later GETS get ERROR
+model_poison_writeback     after PUTM got ERROR, the owner's OWN_DATA_S with a line of zeros
+                           gets ERROR to the requester, no memory write and BAD_MSG 0
 =========================  ====================================================================
 
 The bank cases were seen to fail on the changes of table 5.3 of the
@@ -1276,51 +1311,132 @@ Scrub behind write           model_scrub_merge
 Round robin only             model_oldest_first
 ===========================  ===========================================================
 
-17.3 Cases that wait for a fix
-------------------------------
+On the RTL of commit f2ead97, before decision 1 of the protocol models
+was carried into the design, ``model_response_hold`` failed with the line
+below. ``model_forward_hold`` passed there, so it does not show that hold.
+The poison cases failed on the RTL of commit 27ba525 and pass from commit
+aedd4fb on.
 
-The three cases of table 17.4 follow decisions 1 and 7 of the protocol
-models (section 15). They run in the ``fixes`` run.
-
-======================  ====================================================================
-Case                    Checks
-======================  ====================================================================
-model_response_hold     with class-0 transmit credits withheld, GETM B waits to send INV to
-                        twelve stops; INV_ACK A of the same set must run meanwhile, so entry
-                        A shows only stop 0 as a sharer before the credits return
-model_poison_response   OWN_DATA_M for an entry made uncorrectable gets ERROR to the
-                        requester, no memory write and BAD_MSG 0; later GETS get ERROR
-model_poison_writeback  after PUTM got ERROR, the owner's OWN_DATA_S with a line of zeros
-                        gets ERROR to the requester, no memory write and BAD_MSG 0
-======================  ====================================================================
-
-On the design of commit 27ba525 all three fail, in Verilator and in the
-simulator, with these first lines::
+::
 
   case 1 model_response_hold: AHB read 0x00030010 = 0x00000003, expected 0x00000001
-  case 2 model_poison_response: missing ERROR src(3,4,0) dst(1,0,0) txn 4 line 0x0000010
-  case 2 model_poison_response: AHB read 0x00040010 = 0x00000001, expected 0x00000000
-  case 3 model_poison_writeback: missing ERROR src(3,4,0) dst(1,0,0) txn 6 line 0x0000010
 
-The poison cases pass with handlers that answer offset 6 of OWN_DATA_S
-and OWN_DATA_M with ERROR, provided that ``tests/cases/load_full.hex``
-names their bundles (``make bench-cases`` regenerates it).
+17.3 Checks inside the node
+---------------------------
+
+Probes bound to the line buffer unit, the memory controller interface and
+dispatch check rules that the ports show only late or not at all. They are
+bound to those modules rather than to the top, so the gate-level runs,
+whose netlists have no such modules, build the bench without them. Table
+17.4 lists the probes.
+
+=================  ==========================================================================
+Probe              Checks
+=================  ==========================================================================
+buffer pool        Each buffer's owner flag and reader count are rebuilt from the unit's
+                   ports (section 16.3). An allocation takes effect at once, and a release,
+                   claim or completion one cycle after it is raised, so a buffer is free,
+                   and can be offered again, from the cycle after its last release or
+                   completion is registered. The unit's free flags must equal the rebuilt
+                   ones in every cycle.
+dispatch buffer    When dispatch needs a new candidate (it has none, took it, or the free
+candidate          count refused it) and the count allows it, dispatch holds a candidate
+                   in the next cycle if a free buffer is held by neither candidate, or two
+                   such buffers when mesh receive needs a new candidate in the same cycle.
+reply flags        The reply flags of the read-return FIFO have no reset. The probe clears
+                   them before the first clock edge, because sign-off starts its RTL runs
+                   from all ones, which is also the value that every read loads. A flag
+                   that is used before it is written then shows as a lost reply.
+write order        When a context starts, no handler directory write of its bank and set
+                   may have been waiting in a slot's request register or in the hub since
+                   its prefetch was granted. The probe records, for each bank and set, the
+                   last cycle of such a write and of a prefetch grant.
+written pulse      ``ctx_written`` pulses at most once in each run of a context, and never
+                   after the cycle of its ``ctx_done``.
+class-1 queue      While dispatch is not stopped, the head of the class-1 receive queue is
+                   taken within 500 cycles.
+=================  ==========================================================================
+
+The last three probes follow decision 1 of the protocol models. On the RTL
+of commit f2ead97, before that decision was carried into the design, the
+class-1 queue probe failed in the ``stress`` run with this line, while the
+other runs passed. That bench had no written pulse probe, because dispatch
+had no ``ctx_written`` input then::
+
+  ERROR cycle 49621 (back-pressure class 0 held): class-1 queue head 0x21cd0830000d56b00000000000000000 not taken in 500 cycles
+
+The write order and written pulse probes were also seen to fail on copies
+of the RTL of commit e2fe726, each with one change, run without the RTL's
+assertions, as sign-off runs its mutants. In the first, an END that a
+taken branch overrides still closes the directory access. In the second,
+dispatch does not clear a context's written flag when the context starts
+again. In the third, ``ctx_written`` comes one cycle late. All six runs
+pass on the unchanged RTL. Table 17.5 gives the first failing line of each
+copy.
+
+==================  ====================================================================
+Copy                First failing line
+==================  ====================================================================
+END overridden      ERROR cycle 49998 (back-pressure memory): RECALL_DATA 0x00355ac
+                    started from a prefetch granted at cycle 49992, with a directory
+                    write of its set waiting at cycle 49993 (``stress``)
+written flag kept   ERROR cycle 5579 (collide hot): INV_ACK 0x0011073 started from a
+                    prefetch granted at cycle 5573, with a directory write of its set
+                    waiting at cycle 5574 (``stress``)
+written pulse late  ERROR cycle 4984 (case 1 gets miss): context 0 reported its writes
+                    granted after it ended (``directed``, and ``stress`` and
+                    ``workload`` alike)
+==================  ====================================================================
+
+Directed cases with seven request slots held and more victim INV_ACKs
+than a slot and the receive queue can take, and with a stalled victim INV
+loop, are not yet part of the bench.
 
 17.4 Mutants
 ------------
 
 The mutant check of sign-off draws 30 mutants over all modules and 20 in
-control logic. Its run on the RTL of commit 27ba525 with this bench caught
-27 of 30 and 18 of 20, the same as with the bench before the model cases.
-Table 17.5 gives each survivor and why no test of the bench catches it.
+control logic. It builds the bench on a flattened netlist of the RTL, in
+which the unit modules do not exist, so the probes of section 17.3 are
+not bound there and only the ports can catch a mutant. On the RTL of
+commit e2fe726 it caught 26 of 30 and 18 of 20 with the bench of commit
+4f4540b, against bars of 26 and 14, and 28 of 30 and 18 of 20 with this
+bench, which adds the buffer release case. Table 17.6 gives the survivors
+of the first run, and what catches each at the ports or in the RTL runs,
+or why nothing can.
+
+The buffer release case of the ``directed`` run catches two of them at the
+ports. It fills the pool with 104 GETS misses while the memory controller
+holds its read data, so that 56 GETS are taken and the eight spare buffers
+stay free, and then lets the 48 held reads return one at a time. Each read
+frees the buffer of its parked reply once the reply has left, and exactly
+one waiting GETS must then be taken, with its class-0 receive credit 18
+cycles after the read's second beat. Section 16.3 gives no such figure,
+so the 18 cycles are the timing of the RTL of commit e2fe726, and a change
+to the buffer or dispatch pipeline must change the case with it. The
+reads return in the order of the GETS, which took the buffers from the
+highest down, so the early reads free buffers 63, 62 and onward in turn
+(read 15 frees buffer 48).
 
 =================================  ==================================================================
-Survivor                           Reason
+Survivor                           Test or reason
 =================================  ==================================================================
-line_buffer.sv 169, buffer 48:     Timing only. The registered free flag of buffer 48 rises one cycle
-``readers_q == 1`` stuck at 0 in   late after its last read ends with no claim in the same cycle, and
-the no-reader term                 is right again in the next cycle. No output value changes, and the
-                                   specification fixes no cycle for a buffer's reuse.
+line_buffer.sv 169, buffer 48:     Caught by the buffer release case. The free flag of buffer 48 rises
+``readers_q == 1`` stuck at 0 in   one cycle late after its last read ends with no claim in the same
+the no-reader term                 cycle, so the GETS that it lets in is taken one cycle late. In a copy
+                                   of the RTL of commit e2fe726 with this change, built without the
+                                   probes and the RTL's assertions, the ``directed`` run failed with
+                                   ``ERROR cycle 100047 (buffer release timing): read 15 freed its
+                                   buffer and the GETS credit came 19 cycles after its last beat, not
+                                   18``. The buffer pool probe catches it in every RTL run.
+line_buffer.sv 154, buffer 28:     Caught by the buffer release case. Buffer 28 is released by the
+``rel_ctx_buf_q[0]`` inverted in   release of buffer 29 and not by its own, so it can be offered again
+the release match                  while its context still uses it, or stays owned after its context
+                                   has ended. In a copy of the RTL of commit e2fe726 with this change,
+                                   built as above, the ``directed`` run failed with ``ERROR cycle
+                                   101472 (buffer release timing): read 40 freed its buffer and 2 GETS
+                                   were taken, not 1``. The buffer pool probe catches it in the
+                                   ``stress``, ``workload``, ``reset_core`` and ``fabric`` runs.
 mc_if.sv 303: bit 67 of the        Equivalent for every handler image that the specification allows.
 released parked header stuck at 1  The bit is ``msg_type[7]`` of the parked reply, and the only
                                    messages with a line that the node sends are DATA_S and DATA_M, of
@@ -1330,11 +1446,29 @@ dir_bank.sv 539: the walk term of  Equivalent. No request reaches a bank during 
 the nearly-full flag stuck at 0    starts and the configuration bridge accepts only with
                                    ``core_ready``, which is registered from every bank's
                                    ``walk_done``, and no context runs to drive the issue slots.
-line_buffer.sv 273:                Timing only. When mesh receive and dispatch both need a candidate
-``|group_two`` stuck at 0 in       and every free buffer is in one group of eight, dispatch gets its
-``two_avail``                      candidate one cycle later.
-mc_if.sv 204: the load of entry    Equivalent in the sign-off runs. Every MRD carries its parked
-22's reply flag stuck at 0         reply, so the flag is 1 after every load, and the mutant keeps the
-                                   power-up value, which those runs set to ones. Only an MRD without
-                                   its reply, which the assembler refuses, could tell.
+line_buffer.sv 273:                Equivalent at the ports of the node. The term matters only when
+``|group_two`` stuck at 0 in       both candidates are due and every buffer that neither holds lies in
+``two_avail``                      one group of eight. Dispatch's ok in the next cycle needs the free
+                                   count, which is taken from the free flags of three cycles before,
+                                   less every allocation since, to show at least nine buffers. Those
+                                   buffers are still free, held by no candidate and so span two
+                                   groups, which sets ``two_avail`` without the term. Otherwise ok is
+                                   low with or without the change, and the candidate is loaded again
+                                   in the next cycle. Mesh receive's next candidate is the same,
+                                   because the buffer that the change leaves out of dispatch's
+                                   candidate is the highest of its group, and dispatch reads
+                                   ``alloc_buf`` only with ok. The dispatch candidate probe sees the
+                                   missing candidate, but no run reached the condition.
+mc_if.sv 204: the load of entry    Equivalent in the mutant check, caught in RTL runs by the reply
+22's reply flag stuck at 0         flags probe. The mutant check starts from all ones, and every
+                                   MRD carries its parked reply (the assembler refuses one without
+                                   it, section 5.4), so the flag that the change leaves at its
+                                   power-up value is the one that every load writes, and no case at
+                                   the ports can tell them apart. From zeros, entry 22 never releases
+                                   its reply. In a copy of the RTL of
+                                   commit f2ead97 with this change, run from all ones, the
+                                   ``directed`` run failed
+                                   first with ``case 11 victim shared: missing DATA_S src(3,4,0)
+                                   dst(7,2,0) txn 6 line 0x0012012``, and the ``workload`` run
+                                   stopped making progress.
 =================================  ==================================================================

@@ -51,7 +51,9 @@ def main():
     parser.add_argument("--units", required=True, help="units.tsv of the synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--banks", type=int, default=16)
-    parser.add_argument("--utilization", type=float, default=0.62)
+    parser.add_argument("--core-width", type=float, required=True)
+    parser.add_argument("--core-height", type=float, required=True)
+    parser.add_argument("--utilization", type=float, default=0.62, help="utilization at the freeze, for the report")
     parser.add_argument("--density", type=float, default=0.65)
     parser.add_argument("--aspect", type=float, default=1.2)
     parser.add_argument("--channel", type=float, default=20.0, help="least bank channel, macro to macro")
@@ -96,7 +98,7 @@ def main():
     west_pairs = (pairs + 1) // 2
 
     # ----------------------------------------------------------------------
-    # Widths from the bank channels and the centre stripe
+    # Bank channels and the centre stripe
     # ----------------------------------------------------------------------
 
     array_h = rows_per_column * way_h
@@ -110,43 +112,42 @@ def main():
     stripe_logic = up(stripe_area / (rho * array_h) + 2 * halo, SITE)
     while stripe_area / ((stripe_logic - 2 * halo) * array_h) > rho:
         stripe_logic += SITE
-    stripe_w = code_w + stripe_logic
+    stripe_least = code_w + stripe_logic
     if code_stack > array_h + 1e-6:
         sys.exit("floorplan.py: the microcode stack is taller than the bank array")
 
-    core_w = pairs * tile_w + stripe_w
+    # The outline is fixed, so the stripe takes the width that the column
+    # pairs leave, and the bands share the height above and below the array.
+    core_w = args.core_width
+    core_h = args.core_height
+    stripe_w = core_w - pairs * tile_w
+    if stripe_w < stripe_least - 1e-6:
+        sys.exit(f"floorplan.py: the centre stripe needs {stripe_least:.2f} um and the outline leaves {stripe_w:.2f}")
 
     # ----------------------------------------------------------------------
-    # Height from utilization, shared out to the bands
+    # Bands
     # ----------------------------------------------------------------------
 
     cell_area = sum(unit_area(u) for u in units if u != "total")
     counts = {"way": 2 * args.banks, "code": 2, "jump": 1, "line": 8}
     macro_area = sum(counts[k] * masters[m][0] * masters[m][1] for k, m in MACROS.items())
-    core_area = (cell_area + macro_area) / args.utilization
     north_area = sum(unit_area(u) for u in REGIONS["north"]) + unit_area("top")
     south_area = sum(unit_area(u) for u in REGIONS["south"])
     line_row_w = 4 * (2 * line_w + args.line_channel)
     if line_row_w > core_w:
         sys.exit("floorplan.py: the line-buffer row is wider than the core")
 
-    # The bands take the height that utilization leaves above the array, at
-    # least what their own logic needs. An outline that comes out too tall
-    # widens the stripe, and one too wide gives the bands more height.
-    while True:
-        jump_keep = (jump_w + 2 * halo) * (jump_h + 2 * halo)
-        line_keep = 8 * (line_w + 2 * halo) * (line_h + 2 * halo)
-        north_least = max(jump_h + 2 * halo, (north_area / rho + jump_keep) / core_w)
-        south_least = max(line_h + 2 * halo, (south_area / rho + line_keep) / core_w)
-        bands = max(core_area / core_w - array_h, north_least + south_least)
-        if (array_h + bands) / core_w <= args.aspect:
-            break
-        stripe_w += 10 * SITE
-        core_w += 10 * SITE
-    bands = max(bands, core_w / args.aspect - array_h)
+    jump_keep = (jump_w + 2 * halo) * (jump_h + 2 * halo)
+    line_keep = 8 * (line_w + 2 * halo) * (line_h + 2 * halo)
+    north_least = max(jump_h + 2 * halo, (north_area / rho + jump_keep) / core_w)
+    south_least = max(line_h + 2 * halo, (south_area / rho + line_keep) / core_w)
+    bands = core_h - array_h
+    if bands < north_least + south_least - 1e-6:
+        sys.exit(f"floorplan.py: the bands need {north_least + south_least:.2f} um and the outline leaves {bands:.2f}")
     north_h = max(up(bands * north_least / (north_least + south_least), ROW), up(north_least, ROW))
-    south_h = up(max(bands - north_h, south_least), ROW)
-    core_h = south_h + array_h + north_h
+    south_h = snap(bands - north_h, ROW)
+    if south_h < south_least - 1e-6:
+        sys.exit(f"floorplan.py: the south band needs {south_least:.2f} um and the outline leaves {south_h:.2f}")
     aspect = max(core_w / core_h, core_h / core_w)
     if aspect > args.aspect + 0.005:
         sys.exit(f"floorplan.py: aspect ratio {aspect:.3f} over {args.aspect}")
@@ -191,29 +192,23 @@ def main():
     regions.append({"name": "north", "units": REGIONS["north"], "box": [x0, array_y1, x1, y1]})
 
     # A narrow macro takes its supply from the M9 straps that cross it, so it
-    # is placed where it holds a whole strap of each net.
+    # is placed where it holds two whole neighbouring straps, one of each net.
     step = args.strap_pitch / 2
     first = x0 + args.strap_offset - args.strap_width / 2
 
-    def fed_spans(width):
+    def fed_spans(width, start, apart):
         """x ranges in which a macro of this width holds two whole straps."""
         spans = []
-        for k in range(int(core_w / step) + 2):
-            left = first + k * step
-            low = up(left + step + args.strap_width - width - x0, SITE) + x0
+        for k in range(int(core_w / apart) + 2):
+            left = start + k * apart
+            low = up(left + apart + args.strap_width - width - x0, SITE) + x0
             high = math.floor((left - x0) / SITE + 1e-9) * SITE + x0
             if low <= high:
                 spans.append((low, high))
         return spans
 
-    def fed_after(x, width):
-        for low, high in fed_spans(width):
-            if high >= x - 1e-9:
-                return max(low, up(x - x0, SITE) + x0)
-        sys.exit("floorplan.py: no strap-fed place for a narrow macro")
-
-    def fed_before(x, width):
-        for low, high in reversed(fed_spans(width)):
+    def fed_before(x, width, start=first, apart=step):
+        for low, high in reversed(fed_spans(width, start, apart)):
             if low <= x + 1e-9:
                 return min(high, math.floor((x - x0) / SITE + 1e-9) * SITE + x0)
         sys.exit("floorplan.py: no strap-fed place for a narrow macro")
@@ -223,16 +218,19 @@ def main():
                    "x": jump_x, "y": y1 - jump_h, "orient": "R0"})
 
     # The row is laid from the east edge, each pair's pins facing a shared
-    # channel.
+    # channel. Line buffers that stand back to back keep two halos apart,
+    # because the grid generator joins no bar to a strap that lies in the
+    # neighbour's halo. Every line buffer holds two whole VSS straps and so
+    # one VDD strap, so that all eight are fed alike.
     lines = []
     for index in reversed(range(8)):
         if index == 7:
             end = x1
         elif index % 2:
-            end = lines[0]
+            end = lines[0] - 2 * halo
         else:
             end = lines[0] - args.line_channel
-        lines.insert(0, fed_before(end - line_w, line_w))
+        lines.insert(0, fed_before(end - line_w, line_w, first + step, args.strap_pitch))
     if lines[0] < x0 + args.line_channel:
         sys.exit("floorplan.py: the line-buffer row does not fit the south band")
     for index, left in enumerate(lines):
@@ -300,7 +298,7 @@ def main():
     with open(f"{args.out}/density.txt", "w") as out:
         out.write(f"core {core_w:.2f} x {core_h:.2f} um, aspect {aspect:.3f}, die {die[2]:.2f} x {die[3]:.2f} um\n")
         out.write(f"standard cells {cell_area:.0f} um2 (scan flops counted), macros {macro_area:.0f} um2, "
-                  f"utilization {100 * plan['utilization']:.1f}% (target {100 * args.utilization:.0f}%)\n")
+                  f"utilization {100 * plan['utilization']:.1f}% ({100 * args.utilization:.0f}% at the freeze)\n")
         out.write(f"bank channel {channel:.2f} um, centre stripe {stripe_w:.2f} um, "
                   f"north band {north_h:.2f} um, south band {south_h:.2f} um\n\n")
         out.write(f"{'region':<10}{'cells um2':>11}{'free um2':>11}{'density':>9}\n")

@@ -29,7 +29,12 @@ LIB_SS         := $(call cell_libs,SS)
 LIB_FF         := $(call cell_libs,FF)
 MACROS         := fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 MACRO_LIB      := $(MACROS:%=$(LIB_DIR)/%.lib)
-MACRO_LEF      := $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# The SRAM abstracts put signal pins 24 nm from M4 supply bars on the same
+# track, against the 40 nm spacing rule, so the flow reads copies in which
+# those bars are cut back by 16 nm. The sign-off must name the same copies.
+SRAM_MACROS    := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+MACRO_LEF      := $(SRAM_MACROS:%=$(FLOW_BUILD)/macros/%.lef) $(LEF_DIR)/fakeregfile_64x64.lef
 TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF       := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TAP_CELL       := TAPCELL_ASAP7_75t_L
@@ -55,7 +60,10 @@ SYNTH_KEEP     := 200
 CLOCK_GATE     := ICGx1_ASAP7_75t_L
 CLOCK_GATE_BITS := 8
 
-# floorplan
+# floorplan: the outline was fixed at RTL freeze, where the cells and
+# macros filled 62% of the core
+CORE_WIDTH     := 211.626
+CORE_HEIGHT    := 252.990
 UTILIZATION    := 0.62
 REGION_DENSITY := 0.65
 ASPECT_MAX     := 1.2
@@ -64,9 +72,9 @@ LINE_CHANNEL   := 14.0
 MACRO_HALO     := 1.08
 MACRO_GAP      := 0.1
 CORE_MARGIN    := 2.16
-STRAP_WIDTH    := 1.6
+STRAP_WIDTH    := 1.7
 M8_WIDTH       := 0.2
-STRAP_PITCH    := 10.8
+STRAP_PITCH    := 5.4
 STRAP_OFFSET   := 2.7
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS   := M5-M7
@@ -75,6 +83,7 @@ SCAN_CHAINS    := 16
 # placement
 PLACE_DENSITY  := 0.70
 MAX_FANOUT     := 24
+PORT_BUFFER    := BUFx4f_ASAP7_75t_R
 
 # clock tree: a skew limit of 0 builds no skew on purpose, and repair then
 # keeps the tree
@@ -88,7 +97,10 @@ MACRO_REACH    := 40
 MACRO_BUFFER   := BUFx6f_ASAP7_75t_L
 MACRO_DELAY    := 25
 CTS_SKEW       := 0
-HOLD_MARGIN    := 5
+
+# hold margin in ps: the 6 ps by which hold reads worse at the top, and 4 ps
+# between the flow's timing and the sign-off's
+HOLD_MARGIN    := 10
 
 # hold repair: the delay cells, which synthesis never uses
 HOLD_CELLS     := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -96,6 +108,10 @@ HOLD_CELLS     := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 # routing
 LAYER_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+
+# ECO round: 10% of each slew limit kept in hand. With 3%, a delay cell's
+# net that met the limit here reached 324 ps at SS in sign-off.
+SLEW_MARGIN    := 10
 
 # final
 FILL_CELLS     := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
@@ -164,12 +180,19 @@ fail_log = { tail -30 $(1); exit 1; }
 FORCE:
 
 # --------------------------------------------------------------------------
+# Macro abstracts
+# --------------------------------------------------------------------------
+
+$(FLOW_BUILD)/macros/%.lef: $(LEF_DIR)/%.lef flow/macro_lefs.py
+	@$(PYTHON) flow/macro_lefs.py --lef $< --out $(@D)
+
+# --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 
 synth: $(SYNTH_DIR)/done
 
-$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(FLOW_SOURCES) tools/synth.tcl $(SDC_FILES) flow/units.py FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(FLOW_SOURCES) tools/synth.tcl $(SDC_FILES) flow/units.py $(MACRO_LEF) FORCE
 	$(call stamp, $(DIR_BANKS) $(SYNTH_KEEP) $(CLOCK_GATE) $(CLOCK_GATE_BITS) $(SLVT_SHARE) $(DONT_USE) $(LIB_SS) $(MACRO_LIB) $(THREADS) $(TOOL_VERSIONS))
 
 $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
@@ -190,12 +213,13 @@ $(SYNTH_NETLIST) $(SYNTH_UNITS): $(SYNTH_DIR)/done ;
 
 floorplan: $(FLOORPLAN_DIR)/done
 
-FLOORPLAN_SETTINGS = --banks $(DIR_BANKS) --utilization $(UTILIZATION) --density $(REGION_DENSITY) \
+FLOORPLAN_SETTINGS = --banks $(DIR_BANKS) --core-width $(CORE_WIDTH) --core-height $(CORE_HEIGHT) \
+    --utilization $(UTILIZATION) --density $(REGION_DENSITY) \
     --aspect $(ASPECT_MAX) --channel $(BANK_CHANNEL) --line-channel $(LINE_CHANNEL) \
     --halo $(MACRO_HALO) --macro-gap $(MACRO_GAP) --margin $(CORE_MARGIN) \
     --strap-width $(STRAP_WIDTH) --strap-pitch $(STRAP_PITCH) --strap-offset $(STRAP_OFFSET)
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) $(SYNTH_UNITS) flow/floorplan.py flow/pins.py flow/units.py \
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) $(SYNTH_UNITS) $(MACRO_LEF) flow/floorplan.py flow/pins.py flow/units.py \
         flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILES) FORCE
 	$(call stamp, $(FLOORPLAN_SETTINGS) $(SCAN_CHAINS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
@@ -240,13 +264,13 @@ $(SCAN_ORDER): $(PLACE_DIR)/chains.sha
 
 $(PLACE_DIR)/inputs.sha: $(GLOBAL_DB) $(SCAN_ORDER) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
         flow/timing_report.tcl flow/picture.tcl $(SDC_FILES) FORCE
-	$(call stamp, $(MAX_FANOUT) $(SLVT_SHARE) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(MAX_FANOUT) $(PORT_BUFFER) $(SLVT_SHARE) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(PLACE_DIR)/done: $(PLACE_DIR)/inputs.sha
 	@rm -f $@
 	@echo "placement: $(PLACE_DIR)/place.log"
 	@$(FLOW_ENV) GLOBAL_DB=$(GLOBAL_DB) SCAN_ORDER=$(SCAN_ORDER) PLACE_DIR=$(PLACE_DIR) MAX_FANOUT=$(MAX_FANOUT) \
-	    $(call layout,flow/place.tcl,$(PLACE_DIR)/place.log) || $(call fail_log,$(PLACE_DIR)/place.log)
+	    PORT_BUFFER=$(PORT_BUFFER) $(call layout,flow/place.tcl,$(PLACE_DIR)/place.log) || $(call fail_log,$(PLACE_DIR)/place.log)
 	@$(PYTHON) flow/units.py --lef $(LEF_ALL) --def $(PLACED_DEF) \
 	    --plan $(FLOORPLAN_DIR)/plan.json --tsv $(PLACE_DIR)/units.tsv --text $(PLACE_DIR)/units.txt \
 	    --max-slvt $(SLVT_SHARE)
@@ -264,9 +288,12 @@ cts: $(CTS_DIR)/done
 
 CTS_SETTINGS = CORNERS="$(CORNERS)" CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT=$(CTS_ROOT) \
     CTS_CLUSTER=$(CTS_CLUSTER) CTS_DIAMETER=$(CTS_DIAMETER) CTS_SKEW=$(CTS_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
-    MACRO_LEAD=$(MACRO_LEAD) MACRO_REACH=$(MACRO_REACH) MACRO_BUFFER=$(MACRO_BUFFER) MACRO_DELAY=$(MACRO_DELAY)
+    MACRO_LEAD=$(MACRO_LEAD) MACRO_REACH=$(MACRO_REACH) MACRO_BUFFER=$(MACRO_BUFFER) MACRO_DELAY=$(MACRO_DELAY) \
+    SCAN_CHAINS=$(SCAN_CHAINS) SCAN_ORDER=$(SCAN_ORDER) SCAN_FLOPS=$(PLACE_DIR)/flops.tsv \
+    SCAN_PLAN=$(FLOORPLAN_DIR)/plan.json PORT_BUFFER=$(PORT_BUFFER) PYTHON="$(PYTHON)"
 
-$(CTS_DIR)/inputs.sha: $(PLACED_DB) flow/setup.tcl flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl flow/macro_taps.tcl \
+$(CTS_DIR)/inputs.sha: $(PLACED_DB) $(SCAN_ORDER) $(PLACE_DIR)/flops.tsv flow/scan_chains.py flow/scan_stitch.tcl \
+        flow/setup.tcl flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl flow/macro_taps.tcl \
         $(SDC_FILES) FORCE
 	$(call stamp, $(CTS_SETTINGS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
@@ -286,7 +313,7 @@ $(CTS_DB): $(CTS_DIR)/done ;
 route: $(ROUTE_DIR)/done
 
 ROUTE_SETTINGS = LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) \
-    CORNERS="$(CORNERS)"
+    SLEW_MARGIN=$(SLEW_MARGIN) CORNERS="$(CORNERS)"
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) flow/setup.tcl flow/route.tcl flow/timing_report.tcl $(SDC_FILES) FORCE
 	$(call stamp, $(ROUTE_SETTINGS) $(FLOW_ENV) $(TOOL_VERSIONS))
@@ -331,7 +358,6 @@ $(FINAL_DEF) $(FINAL_GDS): $(FINAL_DIR)/done ;
 # --------------------------------------------------------------------------
 
 ECO_EDITS ?=
-PORT_BUFFER    := BUFx4f_ASAP7_75t_R
 
 eco: $(ECO_DIR)/done
 

@@ -19,14 +19,17 @@ gds   = "build/flow/final/gaida_dnc.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
+lef   = "build/flow/macros/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
+lef   = "build/flow/macros/fakeram_256x128.lef"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
+lef   = "build/flow/macros/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
@@ -117,3 +120,16 @@ what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection and lock are ignored, and htrans[1] alone tells a transfer from IDLE and BUSY"
 
+# ---------------------------------------------------------------------------
+# Feed points of the drop analysis
+# ---------------------------------------------------------------------------
+
+# The top level's straps cross the block every 43.2 um for each net, the
+# lowest VDD strap at 10.8 um and the lowest VSS strap at 16.2 um, and join
+# every M9 strap of their net (specification, section 11.1). The points
+# below are those crossings, two across each top-level strap, written by
+# flow/feed_points.py from the final DEF. They must be written again
+# whenever the core or the strap pitch changes.
+[power]
+sources.VDD = [["M9", 4.860, 10.300], ["M9", 4.860, 11.300], ["M9", 4.860, 53.500], ["M9", 4.860, 54.500], ["M9", 4.860, 96.700], ["M9", 4.860, 97.700], ["M9", 4.860, 139.900], ["M9", 4.860, 140.900], ["M9", 4.860, 183.100], ["M9", 4.860, 184.100], ["M9", 4.860, 226.300], ["M9", 4.860, 227.300], ["M9", 10.260, 10.300], ["M9", 10.260, 11.300], ["M9", 10.260, 53.500], ["M9", 10.260, 54.500], ["M9", 10.260, 96.700], ["M9", 10.260, 97.700], ["M9", 10.260, 139.900], ["M9", 10.260, 140.900], ["M9", 10.260, 183.100], ["M9", 10.260, 184.100], ["M9", 10.260, 226.300], ["M9", 10.260, 227.300], ["M9", 15.660, 10.300], ["M9", 15.660, 11.300], ["M9", 15.660, 53.500], ["M9", 15.660, 54.500], ["M9", 15.660, 96.700], ["M9", 15.660, 97.700], ["M9", 15.660, 139.900], ["M9", 15.660, 140.900], ["M9", 15.660, 183.100], ["M9", 15.660, 184.100], ["M9", 15.660, 226.300], ["M9", 15.660, 227.300], ["M9", 21.060, 10.300], ["M9", 21.060, 11.300], ["M9", 21.060, 53.500], ["M9", 21.060, 54.500], ["M9", 21.060, 96.700], ["M9", 21.060, 97.700], ["M9", 21.060, 139.900], ["M9", 21.060, 140.900], ["M9", 21.060, 183.100], ["M9", 21.060, 184.100], ["M9", 21.060, 226.300], ["M9", 21.060, 227.300], ["M9", 26.460, 10.300], ["M9", 26.460, 11.300], ["M9", 26.460, 53.500], ["M9", 26.460, 54.500], ["M9", 26.460, 96.700], ["M9", 26.460, 97.700], ["M9", 26.460, 139.900], ["M9", 26.460, 140.900], ["M9", 26.460, 183.100], ["M9", 26.460, 184.100], ["M9", 26.460, 226.300], ["M9", 26.460, 227.300], ["M9", 31.860, 10.300], ["M9", 31.860, 11.300], ["M9", 31.860, 53.500], ["M9", 31.860, 54.500], ["M9", 31.860, 96.700], ["M9", 31.860, 97.700], ["M9", 31.860, 139.900], ["M9", 31.860, 140.900], ["M9", 31.860, 183.100], ["M9", 31.860, 184.100], ["M9", 31.860, 226.300], ["M9", 31.860, 227.300], ["M9", 37.260, 10.300], ["M9", 37.260, 11.300], ["M9", 37.260, 53.500], ["M9", 37.260, 54.500], ["M9", 37.260, 96.700], ["M9", 37.260, 97.700], ["M9", 37.260, 139.900], ["M9", 37.260, 140.900], ["M9", 37.260, 183.100], ["M9", 37.260, 184.100], ["M9", 37.260, 226.300], ["M9", 37.260, 227.300], ["M9", 42.660, 10.300], ["M9", 42.660, 11.300], ["M9", 42.660, 53.500], ["M9", 42.660, 54.500], ["M9", 42.660, 96.700], ["M9", 42.660, 97.700], ["M9", 42.660, 139.900], ["M9", 42.660, 140.900], ["M9", 42.660, 183.100], ["M9", 42.660, 184.100], ["M9", 42.660, 226.300], ["M9", 42.660, 227.300], ["M9", 48.060, 10.300], ["M9", 48.060, 11.300], ["M9", 48.060, 53.500], ["M9", 48.060, 54.500], ["M9", 48.060, 96.700], ["M9", 48.060, 97.700], ["M9", 48.060, 139.900], ["M9", 48.060, 140.900], ["M9", 48.060, 183.100], ["M9", 48.060, 184.100], ["M9", 48.060, 226.300], ["M9", 48.060, 227.300], ["M9", 53.460, 10.300], ["M9", 53.460, 11.300], ["M9", 53.460, 53.500], ["M9", 53.460, 54.500], ["M9", 53.460, 96.700], ["M9", 53.460, 97.700], ["M9", 53.460, 139.900], ["M9", 53.460, 140.900], ["M9", 53.460, 183.100], ["M9", 53.460, 184.100], ["M9", 53.460, 226.300], ["M9", 53.460, 227.300], ["M9", 58.860, 10.300], ["M9", 58.860, 11.300], ["M9", 58.860, 53.500], ["M9", 58.860, 54.500], ["M9", 58.860, 96.700], ["M9", 58.860, 97.700], ["M9", 58.860, 139.900], ["M9", 58.860, 140.900], ["M9", 58.860, 183.100], ["M9", 58.860, 184.100], ["M9", 58.860, 226.300], ["M9", 58.860, 227.300], ["M9", 64.260, 10.300], ["M9", 64.260, 11.300], ["M9", 64.260, 53.500], ["M9", 64.260, 54.500], ["M9", 64.260, 96.700], ["M9", 64.260, 97.700], ["M9", 64.260, 139.900], ["M9", 64.260, 140.900], ["M9", 64.260, 183.100], ["M9", 64.260, 184.100], ["M9", 64.260, 226.300], ["M9", 64.260, 227.300], ["M9", 69.660, 10.300], ["M9", 69.660, 11.300], ["M9", 69.660, 53.500], ["M9", 69.660, 54.500], ["M9", 69.660, 96.700], ["M9", 69.660, 97.700], ["M9", 69.660, 139.900], ["M9", 69.660, 140.900], ["M9", 69.660, 183.100], ["M9", 69.660, 184.100], ["M9", 69.660, 226.300], ["M9", 69.660, 227.300], ["M9", 75.060, 10.300], ["M9", 75.060, 11.300], ["M9", 75.060, 53.500], ["M9", 75.060, 54.500], ["M9", 75.060, 96.700], ["M9", 75.060, 97.700], ["M9", 75.060, 139.900], ["M9", 75.060, 140.900], ["M9", 75.060, 183.100], ["M9", 75.060, 184.100], ["M9", 75.060, 226.300], ["M9", 75.060, 227.300], ["M9", 80.460, 10.300], ["M9", 80.460, 11.300], ["M9", 80.460, 53.500], ["M9", 80.460, 54.500], ["M9", 80.460, 96.700], ["M9", 80.460, 97.700], ["M9", 80.460, 139.900], ["M9", 80.460, 140.900], ["M9", 80.460, 183.100], ["M9", 80.460, 184.100], ["M9", 80.460, 226.300], ["M9", 80.460, 227.300], ["M9", 85.860, 10.300], ["M9", 85.860, 11.300], ["M9", 85.860, 53.500], ["M9", 85.860, 54.500], ["M9", 85.860, 96.700], ["M9", 85.860, 97.700], ["M9", 85.860, 139.900], ["M9", 85.860, 140.900], ["M9", 85.860, 183.100], ["M9", 85.860, 184.100], ["M9", 85.860, 226.300], ["M9", 85.860, 227.300], ["M9", 91.260, 10.300], ["M9", 91.260, 11.300], ["M9", 91.260, 53.500], ["M9", 91.260, 54.500], ["M9", 91.260, 96.700], ["M9", 91.260, 97.700], ["M9", 91.260, 139.900], ["M9", 91.260, 140.900], ["M9", 91.260, 183.100], ["M9", 91.260, 184.100], ["M9", 91.260, 226.300], ["M9", 91.260, 227.300], ["M9", 96.660, 10.300], ["M9", 96.660, 11.300], ["M9", 96.660, 53.500], ["M9", 96.660, 54.500], ["M9", 96.660, 96.700], ["M9", 96.660, 97.700], ["M9", 96.660, 139.900], ["M9", 96.660, 140.900], ["M9", 96.660, 183.100], ["M9", 96.660, 184.100], ["M9", 96.660, 226.300], ["M9", 96.660, 227.300], ["M9", 102.060, 10.300], ["M9", 102.060, 11.300], ["M9", 102.060, 53.500], ["M9", 102.060, 54.500], ["M9", 102.060, 96.700], ["M9", 102.060, 97.700], ["M9", 102.060, 139.900], ["M9", 102.060, 140.900], ["M9", 102.060, 183.100], ["M9", 102.060, 184.100], ["M9", 102.060, 226.300], ["M9", 102.060, 227.300], ["M9", 107.460, 10.300], ["M9", 107.460, 11.300], ["M9", 107.460, 53.500], ["M9", 107.460, 54.500], ["M9", 107.460, 96.700], ["M9", 107.460, 97.700], ["M9", 107.460, 139.900], ["M9", 107.460, 140.900], ["M9", 107.460, 183.100], ["M9", 107.460, 184.100], ["M9", 107.460, 226.300], ["M9", 107.460, 227.300], ["M9", 112.860, 10.300], ["M9", 112.860, 11.300], ["M9", 112.860, 53.500], ["M9", 112.860, 54.500], ["M9", 112.860, 96.700], ["M9", 112.860, 97.700], ["M9", 112.860, 139.900], ["M9", 112.860, 140.900], ["M9", 112.860, 183.100], ["M9", 112.860, 184.100], ["M9", 112.860, 226.300], ["M9", 112.860, 227.300], ["M9", 118.260, 10.300], ["M9", 118.260, 11.300], ["M9", 118.260, 53.500], ["M9", 118.260, 54.500], ["M9", 118.260, 96.700], ["M9", 118.260, 97.700], ["M9", 118.260, 139.900], ["M9", 118.260, 140.900], ["M9", 118.260, 183.100], ["M9", 118.260, 184.100], ["M9", 118.260, 226.300], ["M9", 118.260, 227.300], ["M9", 123.660, 10.300], ["M9", 123.660, 11.300], ["M9", 123.660, 53.500], ["M9", 123.660, 54.500], ["M9", 123.660, 96.700], ["M9", 123.660, 97.700], ["M9", 123.660, 139.900], ["M9", 123.660, 140.900], ["M9", 123.660, 183.100], ["M9", 123.660, 184.100], ["M9", 123.660, 226.300], ["M9", 123.660, 227.300], ["M9", 129.060, 10.300], ["M9", 129.060, 11.300], ["M9", 129.060, 53.500], ["M9", 129.060, 54.500], ["M9", 129.060, 96.700], ["M9", 129.060, 97.700], ["M9", 129.060, 139.900], ["M9", 129.060, 140.900], ["M9", 129.060, 183.100], ["M9", 129.060, 184.100], ["M9", 129.060, 226.300], ["M9", 129.060, 227.300], ["M9", 134.460, 10.300], ["M9", 134.460, 11.300], ["M9", 134.460, 53.500], ["M9", 134.460, 54.500], ["M9", 134.460, 96.700], ["M9", 134.460, 97.700], ["M9", 134.460, 139.900], ["M9", 134.460, 140.900], ["M9", 134.460, 183.100], ["M9", 134.460, 184.100], ["M9", 134.460, 226.300], ["M9", 134.460, 227.300], ["M9", 139.860, 10.300], ["M9", 139.860, 11.300], ["M9", 139.860, 53.500], ["M9", 139.860, 54.500], ["M9", 139.860, 96.700], ["M9", 139.860, 97.700], ["M9", 139.860, 139.900], ["M9", 139.860, 140.900], ["M9", 139.860, 183.100], ["M9", 139.860, 184.100], ["M9", 139.860, 226.300], ["M9", 139.860, 227.300], ["M9", 145.260, 10.300], ["M9", 145.260, 11.300], ["M9", 145.260, 53.500], ["M9", 145.260, 54.500], ["M9", 145.260, 96.700], ["M9", 145.260, 97.700], ["M9", 145.260, 139.900], ["M9", 145.260, 140.900], ["M9", 145.260, 183.100], ["M9", 145.260, 184.100], ["M9", 145.260, 226.300], ["M9", 145.260, 227.300], ["M9", 150.660, 10.300], ["M9", 150.660, 11.300], ["M9", 150.660, 53.500], ["M9", 150.660, 54.500], ["M9", 150.660, 96.700], ["M9", 150.660, 97.700], ["M9", 150.660, 139.900], ["M9", 150.660, 140.900], ["M9", 150.660, 183.100], ["M9", 150.660, 184.100], ["M9", 150.660, 226.300], ["M9", 150.660, 227.300], ["M9", 156.060, 10.300], ["M9", 156.060, 11.300], ["M9", 156.060, 53.500], ["M9", 156.060, 54.500], ["M9", 156.060, 96.700], ["M9", 156.060, 97.700], ["M9", 156.060, 139.900], ["M9", 156.060, 140.900], ["M9", 156.060, 183.100], ["M9", 156.060, 184.100], ["M9", 156.060, 226.300], ["M9", 156.060, 227.300], ["M9", 161.460, 10.300], ["M9", 161.460, 11.300], ["M9", 161.460, 53.500], ["M9", 161.460, 54.500], ["M9", 161.460, 96.700], ["M9", 161.460, 97.700], ["M9", 161.460, 139.900], ["M9", 161.460, 140.900], ["M9", 161.460, 183.100], ["M9", 161.460, 184.100], ["M9", 161.460, 226.300], ["M9", 161.460, 227.300], ["M9", 166.860, 10.300], ["M9", 166.860, 11.300], ["M9", 166.860, 53.500], ["M9", 166.860, 54.500], ["M9", 166.860, 96.700], ["M9", 166.860, 97.700], ["M9", 166.860, 139.900], ["M9", 166.860, 140.900], ["M9", 166.860, 183.100], ["M9", 166.860, 184.100], ["M9", 166.860, 226.300], ["M9", 166.860, 227.300], ["M9", 172.260, 10.300], ["M9", 172.260, 11.300], ["M9", 172.260, 53.500], ["M9", 172.260, 54.500], ["M9", 172.260, 96.700], ["M9", 172.260, 97.700], ["M9", 172.260, 139.900], ["M9", 172.260, 140.900], ["M9", 172.260, 183.100], ["M9", 172.260, 184.100], ["M9", 172.260, 226.300], ["M9", 172.260, 227.300], ["M9", 177.660, 10.300], ["M9", 177.660, 11.300], ["M9", 177.660, 53.500], ["M9", 177.660, 54.500], ["M9", 177.660, 96.700], ["M9", 177.660, 97.700], ["M9", 177.660, 139.900], ["M9", 177.660, 140.900], ["M9", 177.660, 183.100], ["M9", 177.660, 184.100], ["M9", 177.660, 226.300], ["M9", 177.660, 227.300], ["M9", 183.060, 10.300], ["M9", 183.060, 11.300], ["M9", 183.060, 53.500], ["M9", 183.060, 54.500], ["M9", 183.060, 96.700], ["M9", 183.060, 97.700], ["M9", 183.060, 139.900], ["M9", 183.060, 140.900], ["M9", 183.060, 183.100], ["M9", 183.060, 184.100], ["M9", 183.060, 226.300], ["M9", 183.060, 227.300], ["M9", 188.460, 10.300], ["M9", 188.460, 11.300], ["M9", 188.460, 53.500], ["M9", 188.460, 54.500], ["M9", 188.460, 96.700], ["M9", 188.460, 97.700], ["M9", 188.460, 139.900], ["M9", 188.460, 140.900], ["M9", 188.460, 183.100], ["M9", 188.460, 184.100], ["M9", 188.460, 226.300], ["M9", 188.460, 227.300], ["M9", 193.860, 10.300], ["M9", 193.860, 11.300], ["M9", 193.860, 53.500], ["M9", 193.860, 54.500], ["M9", 193.860, 96.700], ["M9", 193.860, 97.700], ["M9", 193.860, 139.900], ["M9", 193.860, 140.900], ["M9", 193.860, 183.100], ["M9", 193.860, 184.100], ["M9", 193.860, 226.300], ["M9", 193.860, 227.300], ["M9", 199.260, 10.300], ["M9", 199.260, 11.300], ["M9", 199.260, 53.500], ["M9", 199.260, 54.500], ["M9", 199.260, 96.700], ["M9", 199.260, 97.700], ["M9", 199.260, 139.900], ["M9", 199.260, 140.900], ["M9", 199.260, 183.100], ["M9", 199.260, 184.100], ["M9", 199.260, 226.300], ["M9", 199.260, 227.300], ["M9", 204.660, 10.300], ["M9", 204.660, 11.300], ["M9", 204.660, 53.500], ["M9", 204.660, 54.500], ["M9", 204.660, 96.700], ["M9", 204.660, 97.700], ["M9", 204.660, 139.900], ["M9", 204.660, 140.900], ["M9", 204.660, 183.100], ["M9", 204.660, 184.100], ["M9", 204.660, 226.300], ["M9", 204.660, 227.300], ["M9", 210.060, 10.300], ["M9", 210.060, 11.300], ["M9", 210.060, 53.500], ["M9", 210.060, 54.500], ["M9", 210.060, 96.700], ["M9", 210.060, 97.700], ["M9", 210.060, 139.900], ["M9", 210.060, 140.900], ["M9", 210.060, 183.100], ["M9", 210.060, 184.100], ["M9", 210.060, 226.300], ["M9", 210.060, 227.300]]
+sources.VSS = [["M9", 7.560, 15.700], ["M9", 7.560, 16.700], ["M9", 7.560, 58.900], ["M9", 7.560, 59.900], ["M9", 7.560, 102.100], ["M9", 7.560, 103.100], ["M9", 7.560, 145.300], ["M9", 7.560, 146.300], ["M9", 7.560, 188.500], ["M9", 7.560, 189.500], ["M9", 7.560, 231.700], ["M9", 7.560, 232.700], ["M9", 12.960, 15.700], ["M9", 12.960, 16.700], ["M9", 12.960, 58.900], ["M9", 12.960, 59.900], ["M9", 12.960, 102.100], ["M9", 12.960, 103.100], ["M9", 12.960, 145.300], ["M9", 12.960, 146.300], ["M9", 12.960, 188.500], ["M9", 12.960, 189.500], ["M9", 12.960, 231.700], ["M9", 12.960, 232.700], ["M9", 18.360, 15.700], ["M9", 18.360, 16.700], ["M9", 18.360, 58.900], ["M9", 18.360, 59.900], ["M9", 18.360, 102.100], ["M9", 18.360, 103.100], ["M9", 18.360, 145.300], ["M9", 18.360, 146.300], ["M9", 18.360, 188.500], ["M9", 18.360, 189.500], ["M9", 18.360, 231.700], ["M9", 18.360, 232.700], ["M9", 23.760, 15.700], ["M9", 23.760, 16.700], ["M9", 23.760, 58.900], ["M9", 23.760, 59.900], ["M9", 23.760, 102.100], ["M9", 23.760, 103.100], ["M9", 23.760, 145.300], ["M9", 23.760, 146.300], ["M9", 23.760, 188.500], ["M9", 23.760, 189.500], ["M9", 23.760, 231.700], ["M9", 23.760, 232.700], ["M9", 29.160, 15.700], ["M9", 29.160, 16.700], ["M9", 29.160, 58.900], ["M9", 29.160, 59.900], ["M9", 29.160, 102.100], ["M9", 29.160, 103.100], ["M9", 29.160, 145.300], ["M9", 29.160, 146.300], ["M9", 29.160, 188.500], ["M9", 29.160, 189.500], ["M9", 29.160, 231.700], ["M9", 29.160, 232.700], ["M9", 34.560, 15.700], ["M9", 34.560, 16.700], ["M9", 34.560, 58.900], ["M9", 34.560, 59.900], ["M9", 34.560, 102.100], ["M9", 34.560, 103.100], ["M9", 34.560, 145.300], ["M9", 34.560, 146.300], ["M9", 34.560, 188.500], ["M9", 34.560, 189.500], ["M9", 34.560, 231.700], ["M9", 34.560, 232.700], ["M9", 39.960, 15.700], ["M9", 39.960, 16.700], ["M9", 39.960, 58.900], ["M9", 39.960, 59.900], ["M9", 39.960, 102.100], ["M9", 39.960, 103.100], ["M9", 39.960, 145.300], ["M9", 39.960, 146.300], ["M9", 39.960, 188.500], ["M9", 39.960, 189.500], ["M9", 39.960, 231.700], ["M9", 39.960, 232.700], ["M9", 45.360, 15.700], ["M9", 45.360, 16.700], ["M9", 45.360, 58.900], ["M9", 45.360, 59.900], ["M9", 45.360, 102.100], ["M9", 45.360, 103.100], ["M9", 45.360, 145.300], ["M9", 45.360, 146.300], ["M9", 45.360, 188.500], ["M9", 45.360, 189.500], ["M9", 45.360, 231.700], ["M9", 45.360, 232.700], ["M9", 50.760, 15.700], ["M9", 50.760, 16.700], ["M9", 50.760, 58.900], ["M9", 50.760, 59.900], ["M9", 50.760, 102.100], ["M9", 50.760, 103.100], ["M9", 50.760, 145.300], ["M9", 50.760, 146.300], ["M9", 50.760, 188.500], ["M9", 50.760, 189.500], ["M9", 50.760, 231.700], ["M9", 50.760, 232.700], ["M9", 56.160, 15.700], ["M9", 56.160, 16.700], ["M9", 56.160, 58.900], ["M9", 56.160, 59.900], ["M9", 56.160, 102.100], ["M9", 56.160, 103.100], ["M9", 56.160, 145.300], ["M9", 56.160, 146.300], ["M9", 56.160, 188.500], ["M9", 56.160, 189.500], ["M9", 56.160, 231.700], ["M9", 56.160, 232.700], ["M9", 61.560, 15.700], ["M9", 61.560, 16.700], ["M9", 61.560, 58.900], ["M9", 61.560, 59.900], ["M9", 61.560, 102.100], ["M9", 61.560, 103.100], ["M9", 61.560, 145.300], ["M9", 61.560, 146.300], ["M9", 61.560, 188.500], ["M9", 61.560, 189.500], ["M9", 61.560, 231.700], ["M9", 61.560, 232.700], ["M9", 66.960, 15.700], ["M9", 66.960, 16.700], ["M9", 66.960, 58.900], ["M9", 66.960, 59.900], ["M9", 66.960, 102.100], ["M9", 66.960, 103.100], ["M9", 66.960, 145.300], ["M9", 66.960, 146.300], ["M9", 66.960, 188.500], ["M9", 66.960, 189.500], ["M9", 66.960, 231.700], ["M9", 66.960, 232.700], ["M9", 72.360, 15.700], ["M9", 72.360, 16.700], ["M9", 72.360, 58.900], ["M9", 72.360, 59.900], ["M9", 72.360, 102.100], ["M9", 72.360, 103.100], ["M9", 72.360, 145.300], ["M9", 72.360, 146.300], ["M9", 72.360, 188.500], ["M9", 72.360, 189.500], ["M9", 72.360, 231.700], ["M9", 72.360, 232.700], ["M9", 77.760, 15.700], ["M9", 77.760, 16.700], ["M9", 77.760, 58.900], ["M9", 77.760, 59.900], ["M9", 77.760, 102.100], ["M9", 77.760, 103.100], ["M9", 77.760, 145.300], ["M9", 77.760, 146.300], ["M9", 77.760, 188.500], ["M9", 77.760, 189.500], ["M9", 77.760, 231.700], ["M9", 77.760, 232.700], ["M9", 83.160, 15.700], ["M9", 83.160, 16.700], ["M9", 83.160, 58.900], ["M9", 83.160, 59.900], ["M9", 83.160, 102.100], ["M9", 83.160, 103.100], ["M9", 83.160, 145.300], ["M9", 83.160, 146.300], ["M9", 83.160, 188.500], ["M9", 83.160, 189.500], ["M9", 83.160, 231.700], ["M9", 83.160, 232.700], ["M9", 88.560, 15.700], ["M9", 88.560, 16.700], ["M9", 88.560, 58.900], ["M9", 88.560, 59.900], ["M9", 88.560, 102.100], ["M9", 88.560, 103.100], ["M9", 88.560, 145.300], ["M9", 88.560, 146.300], ["M9", 88.560, 188.500], ["M9", 88.560, 189.500], ["M9", 88.560, 231.700], ["M9", 88.560, 232.700], ["M9", 93.960, 15.700], ["M9", 93.960, 16.700], ["M9", 93.960, 58.900], ["M9", 93.960, 59.900], ["M9", 93.960, 102.100], ["M9", 93.960, 103.100], ["M9", 93.960, 145.300], ["M9", 93.960, 146.300], ["M9", 93.960, 188.500], ["M9", 93.960, 189.500], ["M9", 93.960, 231.700], ["M9", 93.960, 232.700], ["M9", 99.360, 15.700], ["M9", 99.360, 16.700], ["M9", 99.360, 58.900], ["M9", 99.360, 59.900], ["M9", 99.360, 102.100], ["M9", 99.360, 103.100], ["M9", 99.360, 145.300], ["M9", 99.360, 146.300], ["M9", 99.360, 188.500], ["M9", 99.360, 189.500], ["M9", 99.360, 231.700], ["M9", 99.360, 232.700], ["M9", 104.760, 15.700], ["M9", 104.760, 16.700], ["M9", 104.760, 58.900], ["M9", 104.760, 59.900], ["M9", 104.760, 102.100], ["M9", 104.760, 103.100], ["M9", 104.760, 145.300], ["M9", 104.760, 146.300], ["M9", 104.760, 188.500], ["M9", 104.760, 189.500], ["M9", 104.760, 231.700], ["M9", 104.760, 232.700], ["M9", 110.160, 15.700], ["M9", 110.160, 16.700], ["M9", 110.160, 58.900], ["M9", 110.160, 59.900], ["M9", 110.160, 102.100], ["M9", 110.160, 103.100], ["M9", 110.160, 145.300], ["M9", 110.160, 146.300], ["M9", 110.160, 188.500], ["M9", 110.160, 189.500], ["M9", 110.160, 231.700], ["M9", 110.160, 232.700], ["M9", 115.560, 15.700], ["M9", 115.560, 16.700], ["M9", 115.560, 58.900], ["M9", 115.560, 59.900], ["M9", 115.560, 102.100], ["M9", 115.560, 103.100], ["M9", 115.560, 145.300], ["M9", 115.560, 146.300], ["M9", 115.560, 188.500], ["M9", 115.560, 189.500], ["M9", 115.560, 231.700], ["M9", 115.560, 232.700], ["M9", 120.960, 15.700], ["M9", 120.960, 16.700], ["M9", 120.960, 58.900], ["M9", 120.960, 59.900], ["M9", 120.960, 102.100], ["M9", 120.960, 103.100], ["M9", 120.960, 145.300], ["M9", 120.960, 146.300], ["M9", 120.960, 188.500], ["M9", 120.960, 189.500], ["M9", 120.960, 231.700], ["M9", 120.960, 232.700], ["M9", 126.360, 15.700], ["M9", 126.360, 16.700], ["M9", 126.360, 58.900], ["M9", 126.360, 59.900], ["M9", 126.360, 102.100], ["M9", 126.360, 103.100], ["M9", 126.360, 145.300], ["M9", 126.360, 146.300], ["M9", 126.360, 188.500], ["M9", 126.360, 189.500], ["M9", 126.360, 231.700], ["M9", 126.360, 232.700], ["M9", 131.760, 15.700], ["M9", 131.760, 16.700], ["M9", 131.760, 58.900], ["M9", 131.760, 59.900], ["M9", 131.760, 102.100], ["M9", 131.760, 103.100], ["M9", 131.760, 145.300], ["M9", 131.760, 146.300], ["M9", 131.760, 188.500], ["M9", 131.760, 189.500], ["M9", 131.760, 231.700], ["M9", 131.760, 232.700], ["M9", 137.160, 15.700], ["M9", 137.160, 16.700], ["M9", 137.160, 58.900], ["M9", 137.160, 59.900], ["M9", 137.160, 102.100], ["M9", 137.160, 103.100], ["M9", 137.160, 145.300], ["M9", 137.160, 146.300], ["M9", 137.160, 188.500], ["M9", 137.160, 189.500], ["M9", 137.160, 231.700], ["M9", 137.160, 232.700], ["M9", 142.560, 15.700], ["M9", 142.560, 16.700], ["M9", 142.560, 58.900], ["M9", 142.560, 59.900], ["M9", 142.560, 102.100], ["M9", 142.560, 103.100], ["M9", 142.560, 145.300], ["M9", 142.560, 146.300], ["M9", 142.560, 188.500], ["M9", 142.560, 189.500], ["M9", 142.560, 231.700], ["M9", 142.560, 232.700], ["M9", 147.960, 15.700], ["M9", 147.960, 16.700], ["M9", 147.960, 58.900], ["M9", 147.960, 59.900], ["M9", 147.960, 102.100], ["M9", 147.960, 103.100], ["M9", 147.960, 145.300], ["M9", 147.960, 146.300], ["M9", 147.960, 188.500], ["M9", 147.960, 189.500], ["M9", 147.960, 231.700], ["M9", 147.960, 232.700], ["M9", 153.360, 15.700], ["M9", 153.360, 16.700], ["M9", 153.360, 58.900], ["M9", 153.360, 59.900], ["M9", 153.360, 102.100], ["M9", 153.360, 103.100], ["M9", 153.360, 145.300], ["M9", 153.360, 146.300], ["M9", 153.360, 188.500], ["M9", 153.360, 189.500], ["M9", 153.360, 231.700], ["M9", 153.360, 232.700], ["M9", 158.760, 15.700], ["M9", 158.760, 16.700], ["M9", 158.760, 58.900], ["M9", 158.760, 59.900], ["M9", 158.760, 102.100], ["M9", 158.760, 103.100], ["M9", 158.760, 145.300], ["M9", 158.760, 146.300], ["M9", 158.760, 188.500], ["M9", 158.760, 189.500], ["M9", 158.760, 231.700], ["M9", 158.760, 232.700], ["M9", 164.160, 15.700], ["M9", 164.160, 16.700], ["M9", 164.160, 58.900], ["M9", 164.160, 59.900], ["M9", 164.160, 102.100], ["M9", 164.160, 103.100], ["M9", 164.160, 145.300], ["M9", 164.160, 146.300], ["M9", 164.160, 188.500], ["M9", 164.160, 189.500], ["M9", 164.160, 231.700], ["M9", 164.160, 232.700], ["M9", 169.560, 15.700], ["M9", 169.560, 16.700], ["M9", 169.560, 58.900], ["M9", 169.560, 59.900], ["M9", 169.560, 102.100], ["M9", 169.560, 103.100], ["M9", 169.560, 145.300], ["M9", 169.560, 146.300], ["M9", 169.560, 188.500], ["M9", 169.560, 189.500], ["M9", 169.560, 231.700], ["M9", 169.560, 232.700], ["M9", 174.960, 15.700], ["M9", 174.960, 16.700], ["M9", 174.960, 58.900], ["M9", 174.960, 59.900], ["M9", 174.960, 102.100], ["M9", 174.960, 103.100], ["M9", 174.960, 145.300], ["M9", 174.960, 146.300], ["M9", 174.960, 188.500], ["M9", 174.960, 189.500], ["M9", 174.960, 231.700], ["M9", 174.960, 232.700], ["M9", 180.360, 15.700], ["M9", 180.360, 16.700], ["M9", 180.360, 58.900], ["M9", 180.360, 59.900], ["M9", 180.360, 102.100], ["M9", 180.360, 103.100], ["M9", 180.360, 145.300], ["M9", 180.360, 146.300], ["M9", 180.360, 188.500], ["M9", 180.360, 189.500], ["M9", 180.360, 231.700], ["M9", 180.360, 232.700], ["M9", 185.760, 15.700], ["M9", 185.760, 16.700], ["M9", 185.760, 58.900], ["M9", 185.760, 59.900], ["M9", 185.760, 102.100], ["M9", 185.760, 103.100], ["M9", 185.760, 145.300], ["M9", 185.760, 146.300], ["M9", 185.760, 188.500], ["M9", 185.760, 189.500], ["M9", 185.760, 231.700], ["M9", 185.760, 232.700], ["M9", 191.160, 15.700], ["M9", 191.160, 16.700], ["M9", 191.160, 58.900], ["M9", 191.160, 59.900], ["M9", 191.160, 102.100], ["M9", 191.160, 103.100], ["M9", 191.160, 145.300], ["M9", 191.160, 146.300], ["M9", 191.160, 188.500], ["M9", 191.160, 189.500], ["M9", 191.160, 231.700], ["M9", 191.160, 232.700], ["M9", 196.560, 15.700], ["M9", 196.560, 16.700], ["M9", 196.560, 58.900], ["M9", 196.560, 59.900], ["M9", 196.560, 102.100], ["M9", 196.560, 103.100], ["M9", 196.560, 145.300], ["M9", 196.560, 146.300], ["M9", 196.560, 188.500], ["M9", 196.560, 189.500], ["M9", 196.560, 231.700], ["M9", 196.560, 232.700], ["M9", 201.960, 15.700], ["M9", 201.960, 16.700], ["M9", 201.960, 58.900], ["M9", 201.960, 59.900], ["M9", 201.960, 102.100], ["M9", 201.960, 103.100], ["M9", 201.960, 145.300], ["M9", 201.960, 146.300], ["M9", 201.960, 188.500], ["M9", 201.960, 189.500], ["M9", 201.960, 231.700], ["M9", 201.960, 232.700], ["M9", 207.360, 15.700], ["M9", 207.360, 16.700], ["M9", 207.360, 58.900], ["M9", 207.360, 59.900], ["M9", 207.360, 102.100], ["M9", 207.360, 103.100], ["M9", 207.360, 145.300], ["M9", 207.360, 146.300], ["M9", 207.360, 188.500], ["M9", 207.360, 189.500], ["M9", 207.360, 231.700], ["M9", 207.360, 232.700], ["M9", 212.760, 15.700], ["M9", 212.760, 16.700], ["M9", 212.760, 58.900], ["M9", 212.760, 59.900], ["M9", 212.760, 102.100], ["M9", 212.760, 103.100], ["M9", 212.760, 145.300], ["M9", 212.760, 146.300], ["M9", 212.760, 188.500], ["M9", 212.760, 189.500], ["M9", 212.760, 231.700], ["M9", 212.760, 232.700]]
