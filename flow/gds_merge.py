@@ -3,8 +3,10 @@
 # --------------------------------------------------------------------------
 # Run by the layout viewer in batch mode:
 #   klayout -zz -r flow/gds_merge.py -rd tech=T.lyt -rd lefs='A B' -rd gds='C D' -rd design=F.def -rd out=F.gds
-# The LEF files are given in full, because the kit's technology file finds
-# them relative to the DEF and the vias would otherwise be lost.
+# Every path is given in full, because the kit's technology file finds
+# files relative to the DEF, and vias and macros would otherwise be lost.
+
+import os
 
 import pya
 
@@ -39,3 +41,8 @@ print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty)} from the
 if still_empty:
     raise SystemExit(f"gds_merge: no layout for {' '.join(sorted(still_empty))}")
 layout.write(out)
+
+# A relative LEF path is read from the DEF's folder and is lost with a
+# warning only, so a missing or empty result fails here.
+if not os.path.isfile(out) or os.path.getsize(out) == 0:
+    raise SystemExit(f"gds_merge: {out} was not written")
