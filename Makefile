@@ -30,7 +30,7 @@ clean:
 # ---------------------------------------------------------------------------
 
 CI_STEPS := lint ucode-check unit-dir unit-disp unit-issue unit-periph \
-            bench-model signoff-bench final signoff-early flow-check checks
+            bench-model bench-verilator signoff-bench final signoff-early flow-check checks
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 

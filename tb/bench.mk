@@ -5,7 +5,7 @@
 BENCH_BUILD  := $(BUILD)/bench
 BENCH_TOP    := gaida_dnc_tb
 BENCH_PERIOD := 0.8333
-BENCH_TB     := tb/gaida_dnc_tb_pkg.sv tb/gaida_dnc_tb.sv
+BENCH_TB     := tb/gaida_dnc_tb_pkg.sv tb/gaida_dnc_tb.sv tb/gaida_dnc_probes.sv
 BENCH_FILES  := $(RTL_FILES) $(MODEL_FILES) $(BENCH_TB)
 BENCH_DATA   := microcode/jump_table.hex microcode/store.hex \
                 $(wildcard tests/cases/*.hex)
