@@ -347,6 +347,7 @@ $(FINAL_DIR)/done: $(FINAL_DIR)/inputs.sha
 	@echo "stream: $(FINAL_DIR)/stream.log"
 	@$(call stream,flow/gds_merge.py,-rd tech=$(LAYOUT_TECH) -rd lefs='$(abspath $(LEF_ALL))' -rd gds='$(CELL_GDS)' \
 	    -rd design=$(abspath $(FINAL_DEF)) -rd out=$(abspath $(FINAL_GDS)),$(FINAL_DIR)/stream.log) || $(call fail_log,$(FINAL_DIR)/stream.log)
+	@test -s $(FINAL_GDS) || $(call fail_log,$(FINAL_DIR)/stream.log)
 	@$(FLOW_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/gaida_dnc.png \
 	    $(call picture,flow/picture.tcl,$(FINAL_DIR)/picture.log) || $(call fail_log,$(FINAL_DIR)/picture.log)
 	@touch $@

@@ -7,8 +7,18 @@
 # files relative to the DEF, and vias and macros would otherwise be lost.
 
 import os
+import sys
 
 import pya
+
+
+def fail(message):
+    # The viewer's batch mode ends with status 0 on SystemExit, so the
+    # process is ended here with status 1.
+    sys.stderr.write(f"gds_merge: {message}\n")
+    sys.stderr.flush()
+    os._exit(1)
+
 
 technology = pya.Technology()
 technology.load(tech)
@@ -39,10 +49,10 @@ still_empty = [c.name for c in layout.each_cell() if c.is_empty() and c.cell_ind
 print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty)} from their LEF: "
       f"{' '.join(sorted(c.name for c in empty))}")
 if still_empty:
-    raise SystemExit(f"gds_merge: no layout for {' '.join(sorted(still_empty))}")
+    fail(f"no layout for {' '.join(sorted(still_empty))}")
 layout.write(out)
 
 # A relative LEF path is read from the DEF's folder and is lost with a
 # warning only, so a missing or empty result fails here.
 if not os.path.isfile(out) or os.path.getsize(out) == 0:
-    raise SystemExit(f"gds_merge: {out} was not written")
+    fail(f"{out} was not written")
