@@ -29,10 +29,15 @@ clean:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS := lint ucode-check unit-dir unit-disp unit-issue unit-periph \
-            bench-model bench-verilator signoff-bench final signoff-early flow-check checks
+# Steps joined by '+' run side by side
+CI_STEPS := lint ucode-check unit-dir+unit-disp+unit-issue+unit-periph \
+            bench-model bench-verilator signoff-bench+final signoff-early+flow-check+checks
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
+
+# Cores for the sign-off of the sources, whose runs do not depend on the
+# layout's pinned thread count
+SIGNOFF_JOBS   ?= $(THREADS)
 
 .PHONY: unit signoff-bench signoff-early signoff release
 
@@ -40,11 +45,11 @@ unit: unit-dir unit-disp unit-issue unit-periph
 
 # Sign-off of the sources: lock, design, the bench, its coverage and mutants
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed layout, before routing
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed layout, then the project's own checks.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

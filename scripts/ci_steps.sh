@@ -24,8 +24,30 @@ step() {
     fi
 }
 
-for target in "$@"; do
-    step "$target" make --no-print-directory "$target"
+# Targets joined by '+' run side by side, and each is counted on its own.
+for group in "$@"; do
+    IFS=+ read -r -a targets <<< "$group"
+    if [ "${#targets[@]}" -eq 1 ]; then
+        step "$group" make --no-print-directory "$group"
+        continue
+    fi
+    for target in "${targets[@]}"; do
+        ( start=$SECONDS
+          make --no-print-directory "$target" > "$log_dir/$target.log" 2>&1
+          echo "$? $((SECONDS - start))" > "$log_dir/$target.status" ) &
+    done
+    wait
+    for target in "${targets[@]}"; do
+        read -r status seconds < "$log_dir/$target.status"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS $target ($seconds s)"
+        else
+            failed=$((failed + 1))
+            echo "FAIL $target ($seconds s), last lines of $log_dir/$target.log:"
+            tail -n 15 "$log_dir/$target.log" | sed 's/^/    /'
+        fi
+    done
 done
 
 echo "$passed passed, $failed failed"
