@@ -841,11 +841,16 @@ gives every clock gate (ICGx1, LVT) at most 8 register bits, and the tree
 balances the gated and ungated branches together.
 
 The macros hang on the register tree, each macro clock pin behind a
-buffer of its own, so that it leads the registers that drive its inputs
-by 45 to 55 ps at SS, because the macros need 50 ps of hold at every
-corner. In the tap-buffers layout the latest clock arrival at SS is 317 ps
-at a flop and 343 ps at a macro pin. The ``hclk`` tree is built the same
-way and reaches its flops in 74 to 95 ps at SS.
+buffer of its own, which the clock-tree stage sizes to clock the pin
+about 60 ps ahead of the registers that drive its inputs at SS, because
+the macros need 50 ps of hold at every corner. After the tree is
+balanced, the lead in the release layout ranges from 18 ps ahead to 67 ps
+behind those registers, and delay cells on the macro inputs meet hold.
+In the release layout the clock arrives at SS in 230.8 to 323.9 ps at the
+flops and in 210.8 to 345.7 ps at the macro pins, the latest at line
+buffer 7, over the 340 ps design target and within the 380 ps limit. The
+``hclk`` tree is built the same way and reaches its flops in 79.2 to
+99.4 ps at SS.
 
 Signals route on M2 to M7 and clocks on M5 to M7, so M8 and M9 carry the
 supplies alone.

@@ -52,7 +52,8 @@ write_timing_model -library_name gaida_dnc_$corner $stem/gaida_dnc_$corner.lib
 # Abstract
 # --------------------------------------------------------------------------
 
-# The supply pins are the M9 straps, which the top feeds from its bumps.
+# The supply pins are the M9 straps, which the top feeds where its own
+# straps cross them.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $stem/gaida_dnc.lef
 }

@@ -1,6 +1,12 @@
-run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization,date,commit
-icg-base,final,20.4,0.0,2.7,0,0,19126,0.662,2026-12-21,c646251+
-tree-x16,final,-23.4,-115.6,3.2,0,0,18665,0.654,2026-12-21,c646251+
-tap-buffers,final,30.4,0.0,4.0,0,0,18564,0.652,2026-12-21,c646251+
-hold-missed,final,27.1,0.0,2.3,0,0,18382,0.648,2026-12-21,c646251+
-hold-missed-eco,final,27.1,0.0,2.6,0,0,18464,0.650,2026-12-21,c646251+
+run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization,date,commit,tree
+icg-base,final,20.4,0.0,2.7,0,0,19126,0.662,2026-12-21,c646251+,modified
+tree-x16,final,-23.4,-115.6,3.2,0,0,18665,0.654,2026-12-21,c646251+,modified
+tap-buffers,final,30.4,0.0,4.0,0,0,18564,0.652,2026-12-21,c646251+,modified
+hold-missed,final,27.1,0.0,2.3,0,0,18382,0.648,2026-12-21,c646251+,modified
+hold-missed-eco,final,27.1,0.0,2.6,0,0,18464,0.650,2026-12-21,c646251+,modified
+hold-base,final,15.7,0.0,-3.8,0,0,,,2026-12-21,unrecorded,unrecorded
+hold-leaf,final,10.1,0.0,10.0,0,0,,,2026-12-21,b1d07d9+,modified
+hold-order,final,7.1,0.0,9.2,0,0,,,2026-12-21,b1d07d9+,modified
+hold-cells,final,25.0,0.0,10.0,0,0,,,2026-12-21,b1d07d9+,modified
+ir-grid-2,final,13.4,0.0,10.0,0,0,,0.643,2026-12-21,b90aff5+,modified
+release,final,13.4,0.0,10.0,0,0,18571,0.652,2026-12-21,8bc2030,clean
