@@ -163,8 +163,8 @@ The hold-missed drop was read with every M9 strap as a supply and is not
 comparable with the later columns. The timing columns of this run come from
 working trees that held other uncommitted changes to the flow (among them
 a hold margin of 10 ps) and RTL of the same day, so they do not isolate the
-grid's effect. ir_drop.png (written by flow/ir_map.py) draws the drop of
-the final ir-grid-2 layout. Both nets peak at line buffer 4::
+grid's effect. In the final ir-grid-2 layout both nets peaked at line
+buffer 4::
 
     VDD  16.6 mV (2.64%) at u_lbuf.g_ram[4].u_ram.u_ram (150.358, 16.08)
     VSS  11.7 mV (1.86%) at u_lbuf.g_ram[4].u_ram.u_ram (150.358, 16.08)
@@ -173,6 +173,17 @@ The flow's own analysis is the static solver of the layout tool, run on the
 DEF with the feed points as supply pins and the instance power of an
 earlier sign-off, matched by instance name. It is not kept in the
 repository.
+
+The release layout (run release, commit 8bc2030), which the committed
+flow builds with these grid changes, had the whole sign-off. Its ir group
+passed, with the feed points of section 11.1::
+
+    VDD  Worstcase IR drop: 1.65e-02 V   Percentage drop : 2.61 %
+    VSS  Percentage drop : 1.79 %
+
+ir_drop.png (written by flow/ir_map.py) draws the sign-off's analysis of
+the release layout (VDD 16.5 mV, VSS 11.2 mV, both worst in the south
+line-buffer row).
 
 Not checked
 -----------
