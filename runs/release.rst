@@ -68,4 +68,17 @@ signoff.csv. The rtl check compared with ``scan_en`` at 0, left the scan
 outputs out, and rested 50 of 81,502 compare points on 20,000 random
 cycles rather than a proof, as its notes say. The lock check is N/A in
 the clean clone, which has no locked limits beside it. The release bars
-(``--release``) were not run. The power check read 181.5 mW, 5.18 mW of it leakage.
+(``--release``) were not run.
+
+The project's own checks then ran on the same build and passed::
+
+    BANK TIMING PASS: 8 banks, 4 requesters, read-to-use 6 cycles, farthest bank 3 meets every stage
+    INSERTION PASS: every figure at SS at or below 380 ps
+    OUTLINE PASS
+    SCAN SHIFT PASS: 16 chains, 96 bits each
+    RESET X PASS: every control output known from reset to 32 cycles after the walk
+    EQUIVALENCE PASS
+
+``make signoff`` took 160 minutes in all, the flow included. The view
+pin check (``make check-view-pins``) passed on the release views: the LEF
+and the SS, TT and FF models carry exactly the RTL's 1,511 port bits. The power check read 181.5 mW, 5.18 mW of it leakage.
