@@ -521,6 +521,7 @@ module dispatch
   logic             fill_go;
   logic [2:0]       fill_sel;
   logic [2:0]       fill_ctx_d;
+  logic [7:0]       start_onehot;
   logic [8:0]       fill_pc_d;
   logic [63:0]      fill_r0_d;
 
@@ -542,6 +543,7 @@ module dispatch
   assign fill_go    = ret_start | ready_start;
   assign fill_sel   = pf_ret_valid ? ret_slot : ready_sel;
   assign fill_ctx_d = lowest(ctx_free);
+  assign start_onehot = 8'd1 << fill_ctx_d;
   assign fill_pc_d  = slot_base[fill_sel] + (pf_ret_valid ? {4'd0, offset, 2'd0} : 9'd0);
   assign fill_r0_d  = pf_ret_valid ? pf_ret_data : 64'd0;
 
@@ -663,12 +665,10 @@ module dispatch
   logic [7:0]       wait_ctx  [SLOTS];
   logic [SLOTS-1:0] slot_active;
   logic [7:0]       fill_onehot;
-  logic [7:0]       start_onehot;
   logic [SLOTS-1:0] arriving;
   logic [7:0]       arrive_ctx;
 
   assign fill_onehot  = 8'd1 << fill_ctx;
-  assign start_onehot = 8'd1 << fill_ctx_d;
 
   always_comb begin
     leaving = '0;

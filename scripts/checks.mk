@@ -119,12 +119,10 @@ VIEW_LEF  ?= $(VIEWS_DIR)/gaida_dnc.lef
 VIEW_LIBS ?= $(wildcard $(VIEWS_DIR)/gaida_dnc_*.lib)
 RTL_PORTS := $(CHECK_BUILD)/rtl_ports.txt
 
-# The RTL is elaborated with the macros' models only to list the top's ports.
-# Dispatch uses one signal ahead of its declaration, which the elaborator
-# refuses by default and the other tools take.
+# The RTL is elaborated with the macros' models only to list the top's ports
 $(RTL_PORTS): $(RTL_LIST) $(FLOW_SOURCES) $(MODEL_FILES)
 	@mkdir -p $(@D)
-	@yosys -q -p "read_slang --ignore-assertions --allow-use-before-declare -G DIR_BANKS=$(DIR_BANKS) --top gaida_dnc $(FLOW_SOURCES) $(MODEL_FILES); \
+	@yosys -q -p "read_slang --ignore-assertions -G DIR_BANKS=$(DIR_BANKS) --top gaida_dnc $(FLOW_SOURCES) $(MODEL_FILES); \
 	    tee -q -o $@.new portlist gaida_dnc" && mv $@.new $@
 
 check-view-pins: $(RTL_PORTS)
