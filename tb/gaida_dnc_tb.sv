@@ -295,6 +295,7 @@ module gaida_dnc_tb;
   int      script_sent;
   longint  rx_pulses [2];
   longint  rx_pulse_cycle [$];
+  longint  rsp_waits;
   logic    first_sent;
   header_t recent_line_q [$];
 
@@ -320,6 +321,7 @@ module gaida_dnc_tb;
   mem_log_t mem_log_q [$];
   expect_t  expect_q [$];
   mem_log_t expect_mc_q [$];
+  longint   rsp_waits_mark;
 
   // Memory controller
   line_data_t mem [logic [25:0]];
@@ -711,6 +713,9 @@ module gaida_dnc_tb;
     end
 
     // One header a cycle, responses first
+    if (rsp_q.size() > 0 && rx_credit[1] == 0
+        && longint'(rsp_q[0].release_at) <= cycle)
+      rsp_waits++;
     sent = 1'b0;
     if (rsp_q.size() > 0 && rx_credit[1] > 0
         && longint'(rsp_q[0].release_at) <= cycle) begin
@@ -1900,6 +1905,7 @@ module gaida_dnc_tb;
     mem_log_q.delete();
     expect_mc_q.delete();
     flits_mark = tx_flits;
+    rsp_waits_mark = rsp_waits;
 
     // Every receive credit is back
     if (rx_credit[0] != RX_HDR_CREDITS || rx_credit[1] != RX_HDR_CREDITS || rx_dat_credit != RX_DAT_CREDITS)
@@ -2058,16 +2064,30 @@ module gaida_dnc_tb;
         end
         K_DRAIN: begin
           longint start = cycle;
+          logic   drained = 1'b1;
           while (rsp_q.size() > 0 || rx_credit[1] != RX_HDR_CREDITS || rx_dat_credit != RX_DAT_CREDITS
                  || flit_q.size() > 0) begin
             @(negedge clk);
             if (cycle - start > b) begin
               fail($sformatf("%s: responses not drained in %0d cycles (%0d waiting, %0d class-1 credits)",
                              title, b, rsp_q.size(), rx_credit[1]));
+              drained = 1'b0;
               break;
             end
           end
           checks++;
+
+          // The responses must have backed up to the stop, or the queue
+          // was never full
+          if (flags[F_BACKLOG]) begin
+            checks++;
+            if (rsp_waits == rsp_waits_mark)
+              fail($sformatf("%s: no response waited for a class-1 receive credit; the case proves nothing",
+                             title));
+            else if (drained)
+              note($sformatf("%s: responses waited at the stop for a class-1 receive credit in %0d cycles, and all were taken",
+                             title, rsp_waits - rsp_waits_mark));
+          end
         end
         K_STUCK: begin
           checks++;
@@ -2097,7 +2117,7 @@ module gaida_dnc_tb;
                            title, seen[0], seen[1], flits, b[31:16],
                            b[15:0], c));
           else
-            note($sformatf("%s: exactly %0d, %0d and %0d sent on the credits given after reset",
+            note($sformatf("%s: exactly %0d class-0 headers, %0d class-1 headers and %0d flits sent with credits held",
                            title, seen[0], seen[1], flits));
         end
         default:
@@ -3215,6 +3235,8 @@ module gaida_dnc_tb;
     mem_writes = 0;
     read_commands = 0;
     tx_flits = 0;
+    rsp_waits = 0;
+    rsp_waits_mark = 0;
     for (int i = 0; i < 3; i++) begin
       done_kind[i] = 0;
       window_kind[i] = 0;

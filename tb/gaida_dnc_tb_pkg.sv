@@ -29,6 +29,7 @@ package gaida_dnc_tb_pkg;
   localparam logic [7:0] T_BITS  = 8'h20;
   localparam logic [7:0] T_SWEEP = 8'h21;
   localparam logic [7:0] T_PROBE = 8'hB1;
+  localparam logic [7:0] T_TIMED = 8'h26;
 
   // =========================================================================
   // Register map
@@ -67,6 +68,7 @@ package gaida_dnc_tb_pkg;
   localparam int F_NONZERO = 1;
   localparam int F_BYTE    = 2;
   localparam int F_FLITS   = 3;
+  localparam int F_BACKLOG = 4;
 
   // Holds of the bench's outputs
   localparam int H_TX0   = 0;

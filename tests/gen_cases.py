@@ -38,6 +38,7 @@ F_ERROR   = 1
 F_NONZERO = 2
 F_BYTE    = 4
 F_FLITS   = 8
+F_BACKLOG = 16
 
 # Holds
 H_TX0   = 1
@@ -179,8 +180,9 @@ class Script:
     def hold(self, mask):
         self.emit(K_HOLD, a=mask)
 
-    def drain(self, timeout=3000):
-        self.emit(K_DRAIN, a=2, b=timeout)
+    def drain(self, timeout=3000, backlog=False):
+        self.emit(K_DRAIN, flags=F_BACKLOG if backlog else 0, a=2,
+                  b=timeout)
 
     def stuck(self, msg_class):
         self.emit(K_STUCK, a=msg_class)
@@ -667,6 +669,162 @@ def drain_cases(s):
 
 
 # ===========================================================================
+# Victim acknowledgements while requests hold the node
+# ===========================================================================
+
+# Forwards that wait for class-0 room: the first ones fill the transmit
+# path, the rest hold every request context and request slot and then the
+# class-0 receive queue
+FLOOD_AHEAD = 12
+FLOOD       = 44
+
+# Stops of the victims, each more than a slot and a receive queue take
+FLOOD_STOPS = 0x00FF_FFFF
+STALL_STOPS = 0xFFFF_FF00
+STALL_SENT  = 4
+STALL_ACKER = 5
+
+
+def stop_ack(line, stop):
+    """An INV_ACK to the node from a stop's agent."""
+    x, y = rm.stop_place(stop)
+    return rm.Header(src_x=x, src_y=y, src_port=3, dst_x=NODE_ID & 15,
+                     dst_y=(NODE_ID >> 4) & 15,
+                     dst_port=(NODE_ID >> 8) & 3, msg_type=rm.INV_ACK,
+                     line=line)
+
+
+def victim_acks_full(s):
+    """Seven request contexts wait to send forwards, seven more requests
+    wait in their slots, and a victim's 24 INV_ACKs arrive at once. One slot
+    and one context are left for them, and they run one at a time past the
+    forward of their own set that waits."""
+    s.case("victim acks full")
+    ahead = [s.fresh_line(n % 16) for n in range(FLOOD)]
+    for line in ahead:
+        s.request(rm.GETM, CORE_D, line)
+    s.quiet()
+
+    line = s.fresh_line(9)
+    victim = retag(line, 0x70)
+    owned = retag(line, 0x71)
+    wanted = retag(line, 0x72)
+    s.set_entry(victim, 0, rm.Entry(rm.line_tag(victim), rm.ST_S, 0,
+                                    FLOOD_STOPS))
+    s.set_entry(owned, 1, rm.Entry(rm.line_tag(owned), rm.ST_O, CORE_H, 0))
+    out = s.request(rm.GETS, CORE_E, wanted)
+    s.quiet()
+    invs = forwards(out, rm.INV)
+    assert len(invs) == rm.popcount(FLOOD_STOPS)
+    s.check_set(line)
+
+    s.hold(H_TX0)
+    pending = []
+    for line_ahead in ahead[:FLOOD_AHEAD]:
+        pending += forwards(s.request(rm.GETS, CORE_C, line_ahead))
+    s.wait(200)
+    pending += forwards(s.request(rm.GETS, CORE_F, owned))
+    s.wait(100)
+    for line_ahead in ahead[FLOOD_AHEAD:]:
+        pending += forwards(s.request(rm.GETS, CORE_C, line_ahead))
+    s.wait(400)
+    s.stuck(0)
+    for inv in invs:
+        s.answer(inv)
+    s.drain(backlog=True)
+
+    # The queue is empty once the last INV_ACK has taken its slot, and its
+    # handler still runs, so the set is read a little later
+    s.wait(200)
+    s.check_set(line)
+    s.stuck(0)
+
+    # Credits back: the forwards leave, the owners answer and the requests
+    # complete
+    s.hold(0)
+    s.quiet()
+    for forward in pending:
+        owner = CORE_H if forward.line == owned else CORE_D
+        s.answer(forward, s.new_data(owner))
+    s.quiet()
+    s.check_set(line)
+    for line_ahead in ahead[:2] + ahead[-2:]:
+        s.check_set(line_ahead)
+    s.request(rm.GETS, CORE_E, wanted)
+    s.quiet()
+    s.check_set(line)
+
+
+def victim_inv_stall(s):
+    """A victim's INV loop waits for class-0 room after four INVs while
+    class-1 traffic and responses of its set and of others go on. A request
+    of the set waits for the loop's context to end."""
+    s.case("victim inv stall")
+    forwarded = s.fresh_line(2)
+    written = s.fresh_line(4)
+    s.request(rm.GETM, CORE_A, forwarded)
+    s.request(rm.GETM, CORE_G, written)
+    s.quiet()
+    forward = forwards(s.request(rm.GETS, CORE_B, forwarded))[0]
+    s.quiet()
+
+    line = s.fresh_line(13)
+    victim = retag(line, 0x74)
+    acked = retag(line, 0x75)
+    wanted = retag(line, 0x76)
+    s.set_entry(victim, 0, rm.Entry(rm.line_tag(victim), rm.ST_S, 0,
+                                    STALL_STOPS))
+    s.set_entry(acked, 1, rm.Entry(rm.line_tag(acked), rm.ST_B, 0,
+                                   1 << STALL_ACKER))
+    s.check_set(line)
+    s.quiet()
+
+    s.hold(H_TX0)
+    out = s.request(rm.GETS, CORE_E, wanted)
+    invs = forwards(out, rm.INV)
+    assert len(invs) == rm.popcount(STALL_STOPS)
+    s.wait(200)
+
+    answers = [out]
+    for slice_index in (1, 3, 5, 7, 10, 12):
+        answers.append(s.request(rm.GETS, CORE_F, s.fresh_line(slice_index)))
+    for slice_index in (6, 11):
+        answers.append(s.request(rm.GETM, CORE_H, s.fresh_line(slice_index)))
+    answers.append(s.request(rm.PUTM, CORE_G, written, s.new_data(CORE_G)))
+    answers.append(s.answer(forward, s.new_data(CORE_A)))
+    for inv in invs[:STALL_SENT]:
+        s.answer(inv)
+    s.send(stop_ack(acked, STALL_ACKER))
+    s.wait(400)
+
+    # Only the INVs on the four credits have left, and every class-1
+    # answer is out
+    class1 = sum(1 for each in answers for m, _, _ in each.messages
+                 if m.msg_class)
+    flits = sum(2 for each in answers for m, _, _ in each.messages
+                if m.has_line)
+    s.count(100, STALL_SENT, class1, flits)
+    s.check_set(line)
+    s.request(rm.GETS, CORE_E, wanted)
+    s.count(400, STALL_SENT, class1, flits)
+    s.wait(1500)
+    s.count(0, STALL_SENT, class1, flits)
+
+    # Credits back: the loop sends the rest, and the request runs
+    s.hold(0)
+    s.wait(200)
+    for inv in invs[STALL_SENT:]:
+        s.answer(inv)
+
+    # Twenty acknowledgements of one set run one after another inside the
+    # node, longer than the usual quiet time
+    s.quiet(400)
+    s.check_set(line)
+    s.check_set(forwarded)
+    s.check_set(written)
+
+
+# ===========================================================================
 # Error correction through the raw window
 # ===========================================================================
 
@@ -1049,6 +1207,8 @@ def build(name, banks):
         ecc_sweep_cases(script)
         carrier_cases(script)
         isa_cases(script)
+        victim_acks_full(script)
+        victim_inv_stall(script)
     elif name == "reset_credit":
         script = Script("Credits counted from the first cycle after reset, "
                         "%d banks" % banks, banks, mask_src=True)

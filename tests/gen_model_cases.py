@@ -36,8 +36,13 @@ AHEAD  = 0x22
 GAP    = 0x23
 OLDEST = 0x24
 BURST  = 0x25
+TIMED  = 0x26
 BURST_WRITES = 40
 BURST_SETS = (64, 72, 80)
+
+# Banks of the timed reads: 6 lies next to the hub and 3 farthest from it
+TIMED_BANKS = (6, 3)
+TIMED_SET   = 90
 
 
 class ModelScript(gc.Script):
@@ -303,12 +308,18 @@ def response_hold(s):
         s.clear_set(line)
 
 
+FORWARDS_AHEAD = 12
+
+
 def forward_hold(s):
     s.case("model_forward_hold")
     s.clear_set(LINE_A)
     s.ahb_write(rm.A_BAD_MSG, 0)
 
-    owned = [((2 + n) << 4) | 1 for n in range(8)]
+    # Twelve forwards fill the transmit path, the mesh stop's four credits,
+    # the transmit queue and send's staging, so that the forward of B waits
+    # for class-0 room. Behind eight, it still went into the staging.
+    owned = [((2 + n) << 4) | 1 for n in range(FORWARDS_AHEAD)]
     for line in owned:
         s.clear_set(line)
         s.request(rm.GETM, OWNER, line)
@@ -483,6 +494,13 @@ def pipe_source():
         "        drd   rd=r2 a=hh:2",
         "        send  type=RETRY to=src line=b b=r2:32 end",
         "",
+        "; A read and the bundle that needs its result, for the read timing",
+        ".handler TIMED 0x%02x base=0x0e0 noprefetch" % TIMED,
+        ".start 0",
+        "        drd   rd=r1 a=hh:2",
+        "        send  type=RETRY to=src line=b b=r1:32",
+        "        send  type=RETRY to=src line=b b=r1:0 end",
+        "",
     ]
     return "\n".join(text)
 
@@ -596,6 +614,23 @@ def write_buffer_full(s):
     s.clear_counters(bank)
 
 
+def read_timing(s):
+    """One read at each timed bank, with the bank otherwise idle. The probe
+    in the issue unit checks the cycles, and the replies the result."""
+    s.case("read_timing")
+    for bank in TIMED_BANKS:
+        # The upper slice of the bank where two slices share it
+        slice_index = bank + s.banks if bank + s.banks < 16 else bank
+        line = pipe_line(slice_index, TIMED_SET, tag=0x2C)
+        s.clear_set(line)
+        s.set_entry(line, 1, shared(line, 0x8000))
+        s.quiet()
+        word = result_word(line, 1, shared(line, 0x8000))
+        s.test_send(TIMED, READER, line, [word >> 32, word])
+        s.quiet()
+        s.clear_set(line)
+
+
 def scrub_merge(s):
     s.case("model_scrub_merge")
     line = pipe_line(4, 63)
@@ -638,6 +673,7 @@ def build(banks):
     forward_hold(script)
     poison_response(script)
     poison_writeback(script)
+    read_timing(script)
     return script
 
 

@@ -128,3 +128,10 @@
       | dwr   a=hh:2 b=r1 owner=imm:40
         drd   rd=r2 a=hh:2
         send  type=RETRY to=src line=b b=r2:32 end
+
+; A read and the bundle that needs its result, for the read timing
+.handler TIMED 0x26 base=0x0e0 noprefetch
+.start 0
+        drd   rd=r1 a=hh:2
+        send  type=RETRY to=src line=b b=r1:32
+        send  type=RETRY to=src line=b b=r1:0 end

@@ -41,11 +41,11 @@ sweep_7:
 sweep_8:
         ins   rd=r1 a=imm imm=1 b=r1:8 len=1
       | br    to=sweep_9 always
-.at 145
+.at 153
 sweep_9:
         ins   rd=r1 a=imm imm=1 b=r1:9 len=1
       | br    to=sweep_10 always
-.at 149
+.at 157
 sweep_10:
         ins   rd=r1 a=imm imm=1 b=r1:10 len=1
       | br    to=sweep_11 always
@@ -65,7 +65,7 @@ sweep_13:
 sweep_14:
         ins   rd=r1 a=imm imm=1 b=r1:14 len=1
       | br    to=sweep_15 always
-.at 211
+.at 213
 sweep_15:
         ins   rd=r1 a=imm imm=1 b=r1:15 len=1
       | br    to=sweep_16 always
@@ -73,7 +73,7 @@ sweep_15:
 sweep_16:
         ins   rd=r1 a=imm imm=1 b=r1:16 len=1
       | br    to=sweep_17 always
-.at 243
+.at 245
 sweep_17:
         ins   rd=r1 a=imm imm=1 b=r1:17 len=1
       | br    to=sweep_18 always
@@ -89,39 +89,39 @@ sweep_19:
 sweep_20:
         ins   rd=r1 a=imm imm=1 b=r1:20 len=1
       | br    to=sweep_21 always
-.at 421
+.at 419
 sweep_21:
         ins   rd=r1 a=imm imm=1 b=r1:21 len=1
       | br    to=sweep_22 always
-.at 431
+.at 432
 sweep_22:
         ins   rd=r1 a=imm imm=1 b=r1:22 len=1
       | br    to=sweep_23 always
-.at 432
+.at 435
 sweep_23:
         ins   rd=r1 a=imm imm=1 b=r1:23 len=1
       | br    to=sweep_24 always
-.at 433
+.at 438
 sweep_24:
         ins   rd=r1 a=imm imm=1 b=r1:24 len=1
       | br    to=sweep_25 always
-.at 435
+.at 439
 sweep_25:
         ins   rd=r1 a=imm imm=1 b=r1:25 len=1
       | br    to=sweep_26 always
-.at 437
+.at 440
 sweep_26:
         ins   rd=r1 a=imm imm=1 b=r1:26 len=1
       | br    to=sweep_27 always
-.at 438
+.at 441
 sweep_27:
         ins   rd=r1 a=imm imm=1 b=r1:27 len=1
       | br    to=sweep_28 always
-.at 440
+.at 447
 sweep_28:
         ins   rd=r1 a=imm imm=1 b=r1:28 len=1
       | br    to=sweep_29 always
-.at 443
+.at 455
 sweep_29:
         ins   rd=r1 a=imm imm=1 b=r1:29 len=1
       | br    to=sweep_30 always
