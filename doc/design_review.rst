@@ -260,7 +260,8 @@ its fix and its state.
        context has closed its directory access and its writes are granted
        (Specification, sections 4.4 and 5.4). The change had its own
        review, section 3.
-     - bench case model_response_hold; dispatch and issue unit benches;
+     - bench cases model_response_hold, model_forward_hold, victim acks
+       full and victim inv stall; dispatch and issue unit benches;
        assertions in issue and dispatch; assembler refusal tests
    * - DR-28
      - An INV that reaches a stop before the DATA_S of an open GETS left
@@ -370,5 +371,6 @@ changes in the table. No simulation or model run was part of the review.
      - moderate
      - Assertions in issue and dispatch; bench checks of the response
        release and of class-1 progress with class-0 credits withheld.
-     - issue and dispatch assertions; bench runs directed and stress
+     - issue and dispatch assertions; bench runs directed (cases victim
+       acks full and victim inv stall) and stress
 

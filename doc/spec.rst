@@ -1238,19 +1238,20 @@ Run                               Content                                       
 ================================  =====================================================  =======
 ``test=workload``                 sustained workload, memory latency 60                  12,856
 ``test=workload mem_latency=80``  the same at a memory latency of 80                     13,186
-``test=directed``                 handler, victim, register, collision and ECC cases,    133,044
-                                  test handlers, the buffer pool and its release
-                                  timing, the model cases
+``test=directed``                 handler, victim, register, collision and ECC cases,    143,346
+                                  test handlers, victim acknowledgements with the
+                                  node held, the buffer pool and its release timing,
+                                  the model cases, the read timing
 ``test=stress``                   collisions and back-pressure in random traffic         60,177
 ``test=reset_core``               ``rst_n`` in mid-traffic, credits after the walk       21,010
 ``test=fabric``                   ``hresetn`` in mid-traffic, handler swap, BAD_MSG      29,561
 ================================  =====================================================  =======
 
-The cycle counts are from Verilator on the RTL of commit e2fe726 with this
-bench, where the six runs took 9.5 s together, with a sign-off run
-sharing the machine for part of that time. The workload runs
-give ``request_interval`` 1.894 at a memory latency of 60 and 1.970 at
-80, in Verilator and in the simulator alike.
+The cycle counts are from Verilator with this bench on the RTL of commit
+4d9266a, which is that of commit e2fe726. The six runs took 6.7 to 12.5 s
+together, as the load of a machine shared with other work varied. The
+workload runs give ``request_interval`` 1.894 at a memory latency of 60
+and 1.970 at 80, in Verilator and in the simulator alike.
 
 17.2 Protocol model cases
 -------------------------
@@ -1292,9 +1293,10 @@ model_last_ack_response    the last INV_ACK of a victim takes the branch to its 
 model_response_hold        with class-0 transmit credits withheld, GETM B waits to send INV to
                            twelve stops; INV_ACK A of the same set must run meanwhile, so entry
                            A shows only stop 0 as a sharer before the credits return
-model_forward_hold         with class-0 transmit credits withheld, GETS B finds B owned and
-                           waits to send FWD_GETS; INV_ACK A of the other way must run
-                           meanwhile, as the set check shows before the credits return
+model_forward_hold         with class-0 transmit credits withheld, twelve forwards fill the
+                           transmit path, and GETS B finds B owned and waits to send
+                           FWD_GETS; INV_ACK A of the other way must run meanwhile, as the
+                           set check shows before the credits return
 model_poison_response      OWN_DATA_M for an entry made uncorrectable gets ERROR to the
                            requester, no memory write and BAD_MSG 0; later GETS get ERROR
 model_poison_writeback     after PUTM got ERROR, the owner's OWN_DATA_S with a line of zeros
@@ -1317,23 +1319,27 @@ Round robin only             model_oldest_first
 ===========================  ===========================================================
 
 On the RTL of commit f2ead97, before decision 1 of the protocol models
-was carried into the design, ``model_response_hold`` failed with the line
-below. ``model_forward_hold`` passed there, so it does not show that hold.
-The poison cases failed on the RTL of commit 27ba525 and pass from commit
-aedd4fb on.
+was carried into the design, ``model_response_hold`` and
+``model_forward_hold`` fail with the lines below. As first written,
+``model_forward_hold`` had eight forwards ahead of GETS B. The transmit
+path took all of them and the forward of B as well, so the context of B
+ended at once, INV_ACK A never waited, and the case passed there. With
+twelve forwards ahead, the forward of B waits for class-0 room. The poison
+cases failed on the RTL of commit 27ba525 and pass from commit aedd4fb on.
 
 ::
 
-  case 1 model_response_hold: AHB read 0x00030010 = 0x00000003, expected 0x00000001
+  ERROR cycle 136941 (case 9 model_response_hold): case 9 model_response_hold: AHB read 0x00030010 = 0x00000003, expected 0x00000001 under mask 0xffffffff
+  ERROR cycle 141615 (case 10 model_forward_hold): case 10 model_forward_hold: AHB read 0x00030010 = 0x00000003, expected 0x00000001 under mask 0xffffffff
 
 17.3 Checks inside the node
 ---------------------------
 
-Probes bound to the line buffer unit, the memory controller interface and
-dispatch check rules that the ports show only late or not at all. They are
-bound to those modules rather than to the top, so the gate-level runs,
-whose netlists have no such modules, build the bench without them. Table
-17.4 lists the probes.
+Probes bound to the line buffer unit, the memory controller interface,
+dispatch, issue and the directory banks check rules that the ports show
+only late or not at all. They are bound to those modules rather than to
+the top, so the gate-level runs, whose netlists have no such modules,
+build the bench without them. Table 17.4 lists the probes.
 
 =================  ==========================================================================
 Probe              Checks
@@ -1360,13 +1366,20 @@ written pulse      ``ctx_written`` pulses at most once in each run of a context,
                    after the cycle of its ``ctx_done``.
 class-1 queue      While dispatch is not stopped, the head of the class-1 receive queue is
                    taken within 500 cycles.
+read timing        A DRD of the timed test handler (opcode 0x26) is followed through the
+                   bank that its line maps to. Counted from the DRD's issue, the bank's
+                   input register must take the request in cycle 1, its result register
+                   must load in cycle 4 and the requester's return register in cycle 5,
+                   and the bundle that reads the result must issue in cycle 6 (table 6.3).
+                   The ``directed`` run must time a read at bank 3 and one at bank 6.
 =================  ==========================================================================
 
-The last three probes follow decision 1 of the protocol models. On the RTL
-of commit f2ead97, before that decision was carried into the design, the
-class-1 queue probe failed in the ``stress`` run with this line, while the
-other runs passed. That bench had no written pulse probe, because dispatch
-had no ``ctx_written`` input then::
+The write order, written pulse and class-1 queue probes follow decision 1
+of the protocol models. On the RTL of commit f2ead97, before that decision
+was carried into the design, the class-1 queue probe failed in the
+``stress`` run with this line, while the other runs passed. That bench had
+no written pulse probe, because dispatch had no ``ctx_written`` input
+then::
 
   ERROR cycle 49621 (back-pressure class 0 held): class-1 queue head 0x21cd0830000d56b00000000000000000 not taken in 500 cycles
 
@@ -1393,9 +1406,71 @@ written pulse late  ERROR cycle 4984 (case 1 gets miss): context 0 reported its 
                     ``workload`` alike)
 ==================  ====================================================================
 
-Directed cases with seven request slots held and more victim INV_ACKs
-than a slot and the receive queue can take, and with a stalled victim INV
-loop, are not yet part of the bench.
+Two cases of the ``directed`` run load the response hold of decision 1
+harder than the model cases do. Table 17.6 gives their sequences and
+checks.
+
+=================  ==========================================================================
+Case               Sequence and checks
+=================  ==========================================================================
+victim acks full   A miss makes a victim of an entry shared by 24 stops, and its INVs
+                   leave. With class-0 transmit credits withheld, 45 GETS of owned lines
+                   follow, one of them in the victim's set. Their forwards fill the
+                   transmit path, seven request contexts wait for class-0 room (the GETS
+                   of the victim's set among them), seven more requests wait in their
+                   slots, and further requests wait at the stop. The 24 INV_ACKs of
+                   the victim then arrive together, more than the one free slot and the
+                   class-1 receive queue take. Every one must be taken while the requests
+                   still wait, some of them after waiting at the stop for a receive
+                   credit, and the victim's entry must then be invalid. When the credits
+                   return, every forward is answered, every request completes and the
+                   sets read back as the reference model gives.
+victim inv stall   With class-0 transmit credits withheld, a miss makes a victim of an
+                   entry shared by 24 stops, and its INV loop stops after the four INVs
+                   that the credits allow. For about 2,700 cycles GETS, GETM and PUTM of
+                   other sets, an owner's answer, the acknowledgements of the four INVs
+                   and an INV_ACK for the busy other way of the set arrive. Every class-1
+                   answer must leave meanwhile, with exactly four class-0 headers out, and
+                   the set must show both acknowledgements written. A GETS of the set
+                   must wait for the loop's context. When the credits return, the loop
+                   sends the other 20 INVs, their acknowledgements free the victim, the
+                   GETS is served and the sets read back as the reference model gives.
+=================  ==========================================================================
+
+The dispatch probe counts the responses that dispatch takes while seven
+request slots and seven request contexts are held, and prints the count
+when the bench's phase changes. In ``victim acks full`` it counts all 24
+INV_ACKs. On the RTL of commit f2ead97 both cases fail, ``victim acks
+full`` when the class-1 queue head waits 500 cycles and the INV_ACKs are
+not drained, and ``victim inv stall`` at the set check during the stall.
+The runs are recorded in ``runs/bench-cases.rst``.
+
+The read timing probe times one read at bank 6, next to the hub, and one
+at bank 3, the farthest from it (E2 report). The ``read_timing`` case of
+the model script sends the timed test handler of ``tests/cases/pipe.uc``
+for a line that hits in each of them, with nothing else running. Its
+first bundle is the DRD and its second sends a field of the result. At 8
+banks the lines are in slices 14 and 11, which map to banks 6 and 3
+(section 6.2), and the probe takes the bank from the instance that
+receives the request. Sign-off's bench has no probes, so there the case
+checks only the results that the replies carry. Table 17.7 gives the
+cycles of both reads on the RTL of commit 4d9266a, the same in the
+simulator and in Verilator.
+
+=============================================  =========  =======  =======
+Event                                          Table 6.3  Bank 6   Bank 3
+=============================================  =========  =======  =======
+DRD issues                                     0          142,730  143,162
+bank input register takes the request          1          142,731  143,163
+bank result register loads the entry           4          142,734  143,166
+return register of slot 0 loads the entry      5          142,735  143,167
+dependent bundle issues                        6          142,736  143,168
+=============================================  =========  =======  =======
+
+In a copy of the RTL whose issue unit holds a bundle that reads a
+directory result one cycle longer, the dependent bundles issued 9 cycles
+after their DRDs, because a held bundle is picked again, and the case
+failed while every other case passed.
 
 17.4 Mutants
 ------------
@@ -1405,10 +1480,11 @@ control logic. It builds the bench on a flattened netlist of the RTL, in
 which the unit modules do not exist, so the probes of section 17.3 are
 not bound there and only the ports can catch a mutant. On the RTL of
 commit e2fe726 it caught 26 of 30 and 18 of 20 with the bench of commit
-4f4540b, against bars of 26 and 14, and 28 of 30 and 18 of 20 with this
-bench, which adds the buffer release case. Table 17.6 gives the survivors
-of the first run, and what catches each at the ports or in the RTL runs,
-or why nothing can.
+4f4540b, against bars of 26 and 14, and 28 of 30 and 18 of 20 with the
+bench of commit 503597c, which adds the buffer release case. The cases
+added since have not been through the mutant check. Table 17.8 gives the
+survivors of the first run, and what catches each at the ports or in the
+RTL runs, or why nothing can.
 
 The buffer release case of the ``directed`` run catches two of them at the
 ports. It fills the pool with 104 GETS misses while the memory controller
