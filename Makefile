@@ -39,7 +39,7 @@ SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 # layout's pinned thread count
 SIGNOFF_JOBS   ?= $(THREADS)
 
-.PHONY: unit signoff-bench signoff-early signoff release
+.PHONY: unit signoff-bench signoff-early signoff release drc-draws drc-windows
 
 unit: unit-dir unit-disp unit-issue unit-periph
 
@@ -56,13 +56,29 @@ signoff-early: place
 SIGNOFF_FLAGS ?=
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks
 
-# The release bars on the same build, then the hand-off views and reports
+# The release bars on the same build, then the hand-off views and reports.
+# Both runs can go side by side once the layout is built.
 release: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
 	$(MAKE) --no-print-directory views e2 e3 drawing
+
+# The drc check samples a fifth of the die's windows. Further draws on the
+# same build, then the windows that these and the whole run's draw covered.
+DRC_SEEDS ?= 1 2 3 4
+
+drc-draws: final
+	@mkdir -p $(BUILD)/signoff
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
+	    > $(BUILD)/signoff/drc_seed$$seed.log 2>&1 & \
+	done; wait
+
+drc-windows:
+	$(LAYOUT_PYTHON) -B scripts/drc_windows.py --out runs/drc-draws.txt --run default=$(BUILD)/signoff/full/drc \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/signoff/drc_seed$(seed)/drc)
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

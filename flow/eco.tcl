@@ -34,15 +34,13 @@ foreach net [$block getNets] {
 # Extraction
 # --------------------------------------------------------------------------
 
-# The routed wires are extracted and read for each corner on its own, as
-# sign-off times them. Nets that the round adds or changes are estimated.
+# The routed wires are extracted. Nets that the round adds or changes are
+# estimated.
 estimate_parasitics -global_routing
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $stem/route.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $stem/route.spef
-}
+read_parasitics $stem/route.spef
 report_stage_timing $stem/route_timing
 
 # --------------------------------------------------------------------------

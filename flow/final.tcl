@@ -33,11 +33,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $stem/gaida_dnc.spef
 
-# Each corner reads the extraction on its own, since parasitics taken
-# once in a session of several corners left fast-corner hold a few ps off.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $stem/gaida_dnc.spef
-}
+read_parasitics $stem/gaida_dnc.spef
 report_stage_timing $stem/timing
 report_insertion $stem/insertion.txt
 report_clock_skew > $stem/skew.txt

@@ -29,12 +29,7 @@ LIB_SS         := $(call cell_libs,SS)
 LIB_FF         := $(call cell_libs,FF)
 MACROS         := fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 MACRO_LIB      := $(MACROS:%=$(LIB_DIR)/%.lib)
-
-# The SRAM abstracts put signal pins 24 nm from M4 supply bars on the same
-# track, against the 40 nm spacing rule, so the flow reads copies in which
-# those bars are cut back by 16 nm. The sign-off must name the same copies.
-SRAM_MACROS    := fakeram_256x64 fakeram_256x128 fakeram7_256x32
-MACRO_LEF      := $(SRAM_MACROS:%=$(FLOW_BUILD)/macros/%.lef) $(LEF_DIR)/fakeregfile_64x64.lef
+MACRO_LEF      := $(MACROS:%=$(LEF_DIR)/%.lef)
 TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF       := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TAP_CELL       := TAPCELL_ASAP7_75t_L
@@ -135,6 +130,7 @@ CTS_DIR        := $(FLOW_BUILD)/cts
 ROUTE_DIR      := $(FLOW_BUILD)/route
 FINAL_DIR      := $(FLOW_BUILD)/final
 ECO_DIR        := $(FLOW_BUILD)/eco
+ECO2_DIR       := $(FLOW_BUILD)/eco2
 
 SYNTH_NETLIST  := $(SYNTH_DIR)/gaida_dnc.v
 SYNTH_UNITS    := $(SYNTH_DIR)/units.tsv
@@ -146,6 +142,7 @@ PLACED_DEF     := $(PLACE_DIR)/placed.def
 CTS_DB         := $(CTS_DIR)/cts.odb
 ROUTE_DB       := $(ROUTE_DIR)/route.odb
 ECO_DB         := $(ECO_DIR)/eco.odb
+ECO2_DB        := $(ECO2_DIR)/eco.odb
 FINAL_DEF      := $(FINAL_DIR)/gaida_dnc.def
 FINAL_GDS      := $(FINAL_DIR)/gaida_dnc.gds
 
@@ -175,16 +172,9 @@ endef
 # $(call fail_log,LOG): show the end of a failed stage's log
 fail_log = { tail -30 $(1); exit 1; }
 
-.PHONY: synth floorplan place cts route final eco flow-check synth-equiv FORCE
+.PHONY: synth floorplan place cts route final eco eco2 flow-check synth-equiv FORCE
 
 FORCE:
-
-# --------------------------------------------------------------------------
-# Macro abstracts
-# --------------------------------------------------------------------------
-
-$(FLOW_BUILD)/macros/%.lef: $(LEF_DIR)/%.lef flow/macro_lefs.py
-	@$(PYTHON) flow/macro_lefs.py --lef $< --out $(@D)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -335,18 +325,18 @@ final: $(FINAL_DIR)/done
 
 FINAL_SETTINGS = FILL_CELLS="$(FILL_CELLS)" CORNERS="$(CORNERS)"
 
-$(FINAL_DIR)/inputs.sha: $(ECO_DB) flow/setup.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
+$(FINAL_DIR)/inputs.sha: $(ECO2_DB) flow/setup.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
         flow/gds_merge.py flow/picture.tcl $(SDC_FILES) FORCE
-	$(call stamp, $(FINAL_SETTINGS) $(CELL_GDS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(FINAL_SETTINGS) $(CELL_GDS) $(MACROS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(FINAL_DIR)/done: $(FINAL_DIR)/inputs.sha
 	@rm -f $@
 	@echo "final: $(FINAL_DIR)/final.log"
-	@$(FLOW_ENV) $(FINAL_SETTINGS) ROUTE_DB=$(ECO_DB) FINAL_DIR=$(FINAL_DIR) \
+	@$(FLOW_ENV) $(FINAL_SETTINGS) ROUTE_DB=$(ECO2_DB) FINAL_DIR=$(FINAL_DIR) \
 	    $(call layout,flow/final.tcl,$(FINAL_DIR)/final.log) || $(call fail_log,$(FINAL_DIR)/final.log)
 	@echo "stream: $(FINAL_DIR)/stream.log"
 	@$(call stream,flow/gds_merge.py,-rd tech=$(LAYOUT_TECH) -rd lefs='$(abspath $(LEF_ALL))' -rd gds='$(CELL_GDS)' \
-	    -rd design=$(abspath $(FINAL_DEF)) -rd out=$(abspath $(FINAL_GDS)),$(FINAL_DIR)/stream.log) || $(call fail_log,$(FINAL_DIR)/stream.log)
+	    -rd macros='$(MACROS)' -rd design=$(abspath $(FINAL_DEF)) -rd out=$(abspath $(FINAL_GDS)),$(FINAL_DIR)/stream.log) || $(call fail_log,$(FINAL_DIR)/stream.log)
 	@test -s $(FINAL_GDS) || $(call fail_log,$(FINAL_DIR)/stream.log)
 	@$(FLOW_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/gaida_dnc.png \
 	    $(call picture,flow/picture.tcl,$(FINAL_DIR)/picture.log) || $(call fail_log,$(FINAL_DIR)/picture.log)
@@ -373,6 +363,23 @@ $(ECO_DIR)/done: $(ECO_DIR)/inputs.sha
 	@touch $@
 
 $(ECO_DB): $(ECO_DIR)/done ;
+
+# A second round on the wires of the first. The first round times the nets
+# that it routes again by estimate. In run abstracts-1 the first round
+# ended at 10.1 ps of hold and the extracted layout read 3.9 ps.
+eco2: $(ECO2_DIR)/done
+
+$(ECO2_DIR)/inputs.sha: $(ECO_DB) flow/setup.tcl flow/eco.tcl flow/timing_report.tcl $(SDC_FILES) FORCE
+	$(call stamp, $(ROUTE_SETTINGS) $(PORT_BUFFER) $(FLOW_ENV) $(TOOL_VERSIONS))
+
+$(ECO2_DIR)/done: $(ECO2_DIR)/inputs.sha
+	@rm -f $@
+	@echo "eco2: $(ECO2_DIR)/eco.log"
+	@$(FLOW_ENV) $(ROUTE_SETTINGS) ROUTE_DB=$(ECO_DB) ECO_DIR=$(ECO2_DIR) PORT_BUFFER=$(PORT_BUFFER) \
+	    $(call layout,flow/eco.tcl,$(ECO2_DIR)/eco.log) || $(call fail_log,$(ECO2_DIR)/eco.log)
+	@touch $@
+
+$(ECO2_DB): $(ECO2_DIR)/done ;
 
 # --------------------------------------------------------------------------
 # Pictures

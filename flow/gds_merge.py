@@ -2,7 +2,8 @@
 # gds_merge.py   GDS of gaida_dnc from its DEF and the cell layouts
 # --------------------------------------------------------------------------
 # Run by the layout viewer in batch mode:
-#   klayout -zz -r flow/gds_merge.py -rd tech=T.lyt -rd lefs='A B' -rd gds='C D' -rd design=F.def -rd out=F.gds
+#   klayout -zz -r flow/gds_merge.py -rd tech=T.lyt -rd lefs='A B' -rd gds='C D' -rd macros='M N'
+#           -rd design=F.def -rd out=F.gds
 # Every path is given in full, because the kit's technology file finds
 # files relative to the DEF, and vias and macros would otherwise be lost.
 
@@ -35,21 +36,20 @@ layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
 
-# The SRAM macros have no layout in the kit, so they keep the outline,
-# pins and obstructions of their LEF.
-empty = [c for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()]
-if empty:
-    config.macro_resolution_mode = 1
-    abstract = pya.Layout()
-    abstract.read(design, options)
-    for cell in empty:
-        cell.copy_tree(abstract.cell(cell.name))
-
-still_empty = [c.name for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()]
-print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty)} from their LEF: "
-      f"{' '.join(sorted(c.name for c in empty))}")
-if still_empty:
-    fail(f"no layout for {' '.join(sorted(still_empty))}")
+# The kit ships no layout for its SRAM macros. They stay empty cells under
+# the kit's names, for the top level to merge the SRAM supplier's layout.
+# Any other cell without a layout fails the stream.
+boxes = set(macros.split())
+empty = {c.name for c in layout.each_cell() if c.is_empty() and c.cell_index() != top.cell_index()}
+used = {layout.cell(i.cell_index).name for i in top.each_inst()}
+print(f"gds_merge: top {top.name}, {layout.cells()} cells, {len(empty & boxes)} empty macro cells: "
+      f"{' '.join(sorted(empty & boxes))}")
+if empty - boxes:
+    fail(f"no layout for {' '.join(sorted(empty - boxes))}")
+if boxes - used:
+    fail(f"macro {' '.join(sorted(boxes - used))} is not placed")
+if (boxes & used) - empty:
+    fail(f"macro {' '.join(sorted((boxes & used) - empty))} has shapes, where the kit has no layout")
 layout.write(out)
 
 # A relative LEF path is read from the DEF's folder and is lost with a

@@ -37,6 +37,19 @@ proc load_design {database {tree 0}} {
     set_wire_rc -clock -layer M5
 }
 
+# Extracted wires for each corner on its own, as sign-off times them. The
+# port budgets name a register near the mean clock arrival when the
+# constraints are read, so they are read again on the extracted wires.
+# Chosen on estimates, that register came 4.6 ps late at FF, and the flow
+# read 11.0 ps of hold on a port path that sign-off read at 1.0 ps.
+proc read_parasitics {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stem} {
     write_db  $stem.odb
     write_def $stem.def

@@ -19,17 +19,14 @@ gds   = "build/flow/final/gaida_dnc.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "build/flow/macros/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-lef   = "build/flow/macros/fakeram_256x128.lef"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-lef   = "build/flow/macros/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
