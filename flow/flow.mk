@@ -163,10 +163,12 @@ LEF_ALL        := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 # A stage's stamp holds a hash of its inputs' content and of its settings.
 # It is rewritten only when that hash changes, so make redoes a stage only
 # when something that it reads has changed, whatever the file dates say.
+# The new hash goes to a file of this shell's own, since CI runs several
+# makes on one build folder side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE %/done,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE %/done,$^); echo '$(strip $(1))'; } | sha256sum > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # $(call fail_log,LOG): show the end of a failed stage's log
