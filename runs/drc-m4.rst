@@ -118,3 +118,40 @@ The sign-off's drc group has not run on a layout built from the altered
 abstracts, so the removal of the 306 markers rests on the two windows
 above and on the pin and bar count of the abstracts. The router reports no M4.S.2
 fault either way, as the technology LEF has no such rule.
+
+Fix withdrawn
+-------------
+
+The cut-back copies are withdrawn. A hard macro's abstract describes the
+SRAM that will be built, whose bars stand where the abstract puts them,
+so a block checked against altered copies is checked against macros that
+do not exist, and its GDS drew SRAM shapes that the supplier's layout will
+not match. The markers came from drawing the abstracts into the block's
+GDS. The kit ships no layout for these SRAMs, and sign-off takes a macro
+without one as a black box, which it draws as its LEF pins, leaving out
+the markers among them.
+
+From run release-2 on, every stage, the project's scripts and the
+sign-off's macro entries read the kit's abstracts unchanged, and the GDS
+holds the 27 macro instances as empty cells by the kit's names. The merge
+still fails on any other cell without a layout, and on a macro that is
+named and not placed, as two runs on the abstracts-2 DEF showed (one with
+the SLVT cell layouts left out, one naming a macro that is not placed)::
+
+    gds_merge: no layout for AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL ...
+    gds_merge: macro fakeram_512x64 is not placed
+
+The drc check of the release run of release-2 (``make release``, clean
+clone of commit de9b3b2) took the four macros as black boxes, found no
+marker that it judges in its 115 sampled windows, and passed. Its list of
+markers, which holds the 81,807 markers of the rules that stock blocks
+break too, has no M4.S.2 entry. The check's own lines::
+
+    PASS  drc          3 of 3 items passed, 7864 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_64x64
+            note: the deck ran on 115 of the die's 572 windows; --seed draws others
+            note: 81807 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Further draws on the same build are counted in drc-draws.txt. No marker
+of the kit's abstracts was reported, so no pending row was needed, and
+neither the abstracts nor the design were changed to reach this result.

@@ -63,8 +63,8 @@ The whole run took 2 h 24 min on four cores and ended::
     PASS  rtl          7 of 7 items passed, 8650 s
     SIGNOFF PASS gaida_dnc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every verdict line is in signoff_summary.txt and the recorded figures in
-signoff.csv. The rtl check compared with ``scan_en`` at 0, left the scan
+The recorded figures are in signoff.csv. signoff_summary.txt now holds the
+verdict lines of run release-2. The rtl check compared with ``scan_en`` at 0, left the scan
 outputs out, and rested 50 of 81,502 compare points on 20,000 random
 cycles rather than a proof, as its notes say. The lock check is N/A in
 the clean clone, which has no locked limits beside it. The release bars

@@ -10,3 +10,6 @@ hold-order,final,7.1,0.0,9.2,0,0,,,2026-12-21,b1d07d9+,modified
 hold-cells,final,25.0,0.0,10.0,0,0,,,2026-12-21,b1d07d9+,modified
 ir-grid-2,final,13.4,0.0,10.0,0,0,,0.643,2026-12-21,b90aff5+,modified
 release,final,13.4,0.0,10.0,0,0,18571,0.652,2026-12-21,8bc2030,clean
+abstracts-1,final,-15.3,-65.9,3.9,0,0,,,2026-12-22,4d9266a+,modified
+abstracts-2,final,-15.3,-65.9,10.1,0,0,,,2026-12-22,4d9266a+,modified
+release-2,final,-5.8,-12.6,10.1,0,0,18472,0.653,2026-12-22,de9b3b2,clean

@@ -1,16 +1,16 @@
 name,figure,value
 gaida_dnc,bench_cycles,12856
 gaida_dnc,bench_request_interval,1.894
-gaida_dnc,cell_area_um2,18428
+gaida_dnc,cell_area_um2,18472.3
 gaida_dnc,core_area_um2,53539.3
 gaida_dnc,die_area_um2,55565.1
 gaida_dnc,excepted_endpoints,384
 gaida_dnc,exceptions,10
-gaida_dnc,hold_slack_ns,0.005957
+gaida_dnc,hold_slack_ns,0.007641
 gaida_dnc,max_delays_ns,10.8333
 gaida_dnc,period_ns,0.8333
-gaida_dnc,power_mw,181.535
-gaida_dnc,setup_slack_ns,0.022149
+gaida_dnc,power_mw,182.205
+gaida_dnc,setup_slack_ns,0.029047
 gaida_dnc,synth_cells,93492
 gaida_dnc,timed_endpoints,113932
-gaida_dnc,wire_length_um,1.09719e+06
+gaida_dnc,wire_length_um,1.08307e+06
