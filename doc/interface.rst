@@ -148,7 +148,7 @@ Offset               Access  Content
 0x0004_0000          R/W     CTRL
 0x0004_0004          R       STATUS
 0x0004_0008          R/W     NODE_ID
-0x0004_000C          R       ERR_LOG
+0x0004_000C          R/W     ERR_LOG (read-only in release 1.0)
 0x0004_0010          R/W     BAD_MSG
 0x0005_0000 + 8b     R/W     bank b corrected-error counter
 0x0005_0004 + 8b     R/W     bank b uncorrectable-error counter
@@ -198,10 +198,31 @@ STATUS      0       core ready (reset and initial walk done)
             1       every context idle
             2       dispatch idle (stopped or nothing queued)
 NODE_ID     3:0     this node's x; 7:4 y; 9:8 port
-ERR_LOG     31      valid; 12:9 bank, 8:1 set, 0 way of the last uncorrectable error
+ERR_LOG     31      valid: an uncorrectable error was logged since reset or the
+                    last clear
+            30      more: a further uncorrectable error came while valid was 1
+            12:9    bank of the first uncorrectable error
+            8:1     set of the first uncorrectable error
+            0       way of the first uncorrectable error
 BAD_MSG     15:0    dropped messages except those dropped at offset 6, saturating;
                     a write clears it
 ==========  ======  ============================================================
+
+ERR_LOG keeps the first uncorrectable error until software clears it.
+While valid is 0, an uncorrectable error logs its bank, set and way and
+sets valid. While valid is 1, these fields hold, and every further
+uncorrectable error sets more. Where banks report in the same cycle, the
+highest bank is logged, and a bank with both ways uncorrectable reports
+way 1. A write to ERR_LOG answers OKAY and clears valid and more, whatever
+its data. An uncorrectable error in the cycle of the clearing write is
+logged as a new first error, with valid 1 and more 0. After a clear with
+no new error, bank, set and way keep their old values and are read only
+with valid set. Bits 29:13 read as zero.
+
+This is the behaviour of release 1.1. In release 1.0, ERR_LOG holds the
+last uncorrectable error in bits 31 and 12:0, bit 30 reads as zero, a
+write answers ERROR and changes nothing, and only a core reset clears the
+log.
 
 The error counters are 16-bit and saturating. A write to either counter
 of a bank clears both of that bank's counters, and an error in the same

@@ -644,9 +644,12 @@ stall. The pipeline model (section 15) checks this timing.
 Every read or write, raw operations excepted, checks both ways of its
 set. Each way with a corrected error is counted and written back
 corrected, as the request saw it, never as a raw corrected word that
-misses a pending write. Each uncorrectable way is counted, and ``ERR_LOG``
-takes the bank, the set and the last uncorrectable way, so a counter can
-rise by two in one cycle. The bank never writes an uncorrectable way by a
+misses a pending write. Each uncorrectable way is counted, so a counter
+can rise by two in one cycle, and the bank reports the set and its last
+uncorrectable way to ``ERR_LOG`` (Gaida-DNC Interface, table 4.2). From
+release 1.1, ``ERR_LOG`` keeps the first error until a write clears it
+and flags later ones in its ``more`` bit; in release 1.0 it holds the
+last error and cannot be cleared. The bank never writes an uncorrectable way by a
 masked update, and keeps it poisoned; only a full write clears it. Each
 bank has a 16-bit saturating counter of corrected and one of
 uncorrectable errors.
