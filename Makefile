@@ -21,6 +21,7 @@ include tools/sim.mk
 -include microcode/microcode.mk
 -include tb/bench.mk
 -include $(wildcard tb/unit/*.mk)
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -31,15 +32,17 @@ clean:
 
 # Steps joined by '+' run side by side
 CI_STEPS := lint ucode-check unit-dir+unit-disp+unit-issue+unit-periph \
-            bench-model bench-verilator signoff-bench+final signoff-early+flow-check+checks
+            bench-model bench-verilator signoff-bench+final signoff-early+flow-check+checks \
+            eco1-lint eco1-bench-model+eco1-bench signoff-eco1-bench+eco1
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
+SIGNOFF_ECO1   := signoff/gaida_dnc_eco1.toml
 
 # Cores for the sign-off of the sources, whose runs do not depend on the
 # layout's pinned thread count
 SIGNOFF_JOBS   ?= $(THREADS)
 
-.PHONY: unit signoff-bench signoff-early signoff release drc-draws drc-windows
+.PHONY: unit signoff-bench signoff-eco1-bench signoff-early signoff release drc-draws drc-windows
 
 unit: unit-dir unit-disp unit-issue unit-periph
 
@@ -47,23 +50,37 @@ unit: unit-dir unit-disp unit-issue unit-periph
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
+# The same for the patched sources of ECO 1
+signoff-eco1-bench: eco1-src
+	signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
+
 # Constraints and taps of the placed layout, before routing
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off of the routed layout, then the project's own checks.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole sign-off of the release 1.0 layout and of ECO 1, side by side,
+# then the project's own checks on each. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+signoff: final eco1 eco1-src
+	@mkdir -p $(BUILD)/signoff
+	@echo "sign-off: $(BUILD)/signoff/full.log and $(BUILD)/signoff/eco1.log"
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	    > $(BUILD)/signoff/full.log 2>&1 & first=$$!; \
+	 signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
+	    > $(BUILD)/signoff/eco1.log 2>&1 & second=$$!; \
+	 wait $$first; one=$$?; wait $$second; two=$$?; \
+	 tail -n 2 $(BUILD)/signoff/full.log $(BUILD)/signoff/eco1.log; [ $$one = 0 ] && [ $$two = 0 ]
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco1-checks
 
-# The release bars on the same build, then the hand-off views and reports.
-# Both runs can go side by side once the layout is built.
-release: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
-	$(MAKE) --no-print-directory views e2 e3 drawing
+# The release bars on ECO 1, then the hand-off views and reports from its
+# database. Both runs can go side by side once the layouts are built.
+release: final eco1
+	signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
+	$(MAKE) --no-print-directory views e2 e3 drawing VIEWS_FROM=$(ECO1_FINAL) CHECK_FINAL=$(ECO1_FINAL) \
+	    CHECK_BUILD=$(ECO1_BUILD)/checks
 
 # The drc check samples a fifth of the die's windows. Further draws on the
 # same build, then the windows that these and the whole run's draw covered.
