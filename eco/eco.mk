@@ -109,7 +109,7 @@ $(ECO1_ROUND2)/done: $(ECO1_ROUND2)/inputs.sha
 $(ECO1_ROUND2)/eco.odb: $(ECO1_ROUND2)/done ;
 
 $(ECO1_FINAL)/inputs.sha: $(ECO1_ROUND2)/eco.odb flow/setup.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
-        flow/gds_merge.py flow/picture.tcl $(SDC_FILES) FORCE
+        flow/gds_merge.py flow/picture.tcl flow/eco_picture.tcl $(SDC_FILES) FORCE
 	$(call stamp, $(FINAL_SETTINGS) $(CELL_GDS) $(MACROS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(ECO1_FINAL)/done: $(ECO1_FINAL)/inputs.sha
@@ -124,6 +124,8 @@ $(ECO1_FINAL)/done: $(ECO1_FINAL)/inputs.sha
 	@test -s $(ECO1_FINAL)/gaida_dnc.gds || $(call fail_log,$(ECO1_FINAL)/stream.log)
 	@$(FLOW_ENV) PICTURE_DEF=$(ECO1_FINAL)/gaida_dnc.def PICTURE_PNG=$(ECO1_FINAL)/gaida_dnc.png \
 	    $(call picture,flow/picture.tcl,$(ECO1_FINAL)/picture.log) || $(call fail_log,$(ECO1_FINAL)/picture.log)
+	@$(FLOW_ENV) PICTURE_DEF=$(ECO1_FINAL)/gaida_dnc.def PICTURE_PNG=$(ECO1_FINAL)/eco1_cells.png PICTURE_CELLS='eco1_*' \
+	    $(call picture,flow/eco_picture.tcl,$(ECO1_FINAL)/eco_picture.log) || $(call fail_log,$(ECO1_FINAL)/eco_picture.log)
 	@touch $@
 
 eco1-round1: $(ECO1_ROUND1)/done
