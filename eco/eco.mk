@@ -151,3 +151,16 @@ eco1-checks: eco1 eco1-src $(ECO1_CHAINS)
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) checks BUILD=$(ECO1_WORK) THREADS=$(THREADS) RUN_NAME=$(RUN_NAME) \
 	    CHECK_BUILD=$(abspath $(ECO1_BUILD))/checks CHECK_FINAL=$(abspath $(ECO1_FINAL)) \
 	    CHECK_CHAINS=$(abspath $(ECO1_CHAINS)) EQUIV_NETLIST=$(abspath $(ECO1_FINAL))/gaida_dnc.v
+
+# Worst paths through the cells of the patch, at SS and FF
+.PHONY: eco1-paths
+
+eco1-paths: eco1
+	@mkdir -p $(ECO1_BUILD)/paths
+	@for corner in ss ff; do \
+	  $(TIMER_ENV) LIB_FF="$(LIB_FF)" CHECK_NETLIST=$(ECO1_FINAL)/gaida_dnc.v CHECK_SPEF=$(ECO1_FINAL)/gaida_dnc.spef \
+	    CHECK_CORNER=$$corner CHECK_CELLS='eco1_*' CHECK_REPORT=$(ECO1_BUILD)/paths/$$corner.txt \
+	    $(TIMER) scripts/eco_paths.tcl > $(ECO1_BUILD)/paths/timer_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO1_BUILD)/paths/timer_$$corner.log; exit 1; }; \
+	  grep -E '^ +-?[0-9.]+ ps  |^(setup|hold) paths|cells, ' $(ECO1_BUILD)/paths/$$corner.txt; \
+	done
