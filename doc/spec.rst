@@ -1556,3 +1556,42 @@ mc_if.sv 204: the load of entry    Equivalent in the mutant check, caught in RTL
                                    dst(7,2,0) txn 6 line 0x0012012``, and the ``workload`` run
                                    stopped making progress.
 =================================  ==================================================================
+
+17.5 Release 1.1 cases
+----------------------
+
+Release 1.1 changes ``ERR_LOG`` (Gaida-DNC Interface, table 4.2). Its
+bench and reference model stand as patches beside the RTL patch (ECO 1),
+and the release 1.0 bench stays as it is. The patched bench adds five
+cases to the ``directed`` run and one to ``reset_core``, which Table 17.9
+lists. Each was seen to fail on the release 1.0 RTL. The existing ECC and
+register cases clear the log before each error and read the new fields,
+and the register case no longer expects ERROR from a write to ``ERR_LOG``.
+With the patches the ``directed`` run takes 148,311 cycles and
+``reset_core`` 23,599.
+
+=====================  ==========  ==================================================
+Case                   Run         What it checks
+=====================  ==========  ==================================================
+err_log first kept     directed    a later error at another bank leaves the first
+err_log more           directed    ``more`` rises with the second error and stays
+err_log clear          directed    a write answers OKAY and clears valid and more,
+                                   whatever its data
+err_log clear cycle    directed    an error report moved one cycle at a time past a
+                                   clearing write: before it the log ends clear, in
+                                   its cycle or after it a new first error with more 0
+err_log two banks      directed    two banks reporting in one cycle log the higher
+                                   one, as release 1.0 picks, with more 0
+err_log core reset     reset_core  after ``rst_n`` in mid-traffic the first allowed
+                                   read gives 0 and a clearing write answers OKAY
+=====================  ==========  ==================================================
+
+Which cycle meets the clearing write shows only inside the node, because
+the write crosses from ``hclk``. A probe bound to the register unit
+records the cycles of clearing writes and error reports, so that the
+clear cycle case can tell the outcomes apart. Sign-off's bench and mutant
+runs do not bind the probe, so a change that drops an error in the
+clearing cycle passes those runs, while the project's bench catches it.
+Two errors that reach the log in the same cycle while ``valid`` is 0 leave
+``more`` at 0, as the interface text gives it, so the lower bank's error
+is seen only in its counter.

@@ -47,7 +47,7 @@ fakeram_256x64, 67 in fakeram_256x128 and 19 in fakeram7_256x32 (the jump
 table, whose edge no sampled window met), none in fakeregfile_64x64. Each
 pair gives two markers. Neither the floorplan nor the grid takes part.
 Spacing the macros apart or moving the grid's stacks cannot change it,
-and the brief's seam between the way-1 macros and the microcode store
+and the narrow seam between the way-1 macros and the microcode store
 holds no marker.
 
 Fix
