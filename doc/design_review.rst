@@ -99,8 +99,10 @@ The table lists every finding.
        as good.
      - serious
      - An uncorrectable way is never written by a masked update, stays
-       poisoned, is counted and logged; only a full write clears it.
-     - bench ECC run
+       poisoned, is counted and logged; only a full write clears it. From
+       release 1.1 the log keeps the first such error and flags later ones
+       in ERR_LOG.more.
+     - bench ECC run; release 1.1 bench, err_log cases
    * - DR-10
      - A core reset while an AHB transfer was held left the request high,
        so the transfer was done again after reset, or the slave hung.
