@@ -199,7 +199,10 @@ through the reset. A random start can hold that state with no transfer
 on the bus, and ``ahb_hreadyout`` is then low in the third cycle of
 ``hresetn`` and high from the fourth. From any state that the bus can
 reach, the third-cycle rule holds. This reading was not traced in the
-failing run. The 1.0 RTL has the same branch, so this is a power-up
+failing run. Six runs of the patched bench's ``fabric`` test on the RTL
+from random starts (the simulator's two-state option, seeds 1 to 6) did
+not show the error; seed 1 stopped earlier on the mesh receive unit's
+assertions, which a random start breaks. The 1.0 RTL has the same branch, so this is a power-up
 weakness of the released AHB slave that the new synthesis's draw
 exposes, not of the patch. It stands as a pending row, and the RTL stays
 frozen.
