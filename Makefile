@@ -33,7 +33,7 @@ clean:
 # Steps joined by '+' run side by side
 CI_STEPS := lint ucode-check unit-dir+unit-disp+unit-issue+unit-periph \
             bench-model bench-verilator signoff-bench+final signoff-early+flow-check+checks \
-            eco1-lint eco1-bench-model+eco1-bench signoff-eco1-bench+eco1
+            eco1-lint eco1-bench-model+eco1-bench+eco1-unit+eco1-hreset signoff-eco1-bench+eco1
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 SIGNOFF_ECO1   := signoff/gaida_dnc_eco1.toml

@@ -61,3 +61,35 @@ eco1-bench-sim: eco1-bench-model
 	  $(call bench_verdict,$$log,$$run); \
 	done; \
 	exit $$failed
+
+# The AHB side's outputs during hresetn from random start states. The unit
+# bench runs once for each seed, and every register of the reset tree and
+# the AHB slave starts from a value drawn from that seed.
+ECO1_HRESET       := $(ECO1_BENCH)/hreset
+ECO1_HRESET_SEEDS ?= 1000
+ECO1_HRESET_FILES := rtl/dnc_pkg.sv rtl/cg_reg.sv rtl/sync_2ff.sv rtl/rst_tree.sv rtl/ahb_slave.sv \
+                     tb/unit/periph_hreset_tb.sv
+
+.PHONY: eco1-hreset eco1-unit
+
+eco1-hreset: eco1-src
+	@rm -rf $(ECO1_HRESET)
+	@mkdir -p $(ECO1_HRESET)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  --top-module periph_hreset_tb -Mdir $(ECO1_HRESET)/obj -o periph_hreset_tb \
+	  $(addprefix $(ECO1_SRC)/,$(ECO1_HRESET_FILES)) > $(ECO1_HRESET)/build.log 2>&1 \
+	  || (tail -n 30 $(ECO1_HRESET)/build.log; exit 1)
+	@failed=0; \
+	for seed in $$(seq 1 $(ECO1_HRESET_SEEDS)); do \
+	  log=$(ECO1_HRESET)/seed$$seed.log; \
+	  if $(ECO1_HRESET)/obj/periph_hreset_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 \
+	     && grep -q '^PASS periph_hreset_tb' $$log; then rm $$log; \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "hresetn from random starts: $$failed of $(ECO1_HRESET_SEEDS) seeds failed (logs of the failed seeds in $(ECO1_HRESET))"; \
+	[ $$failed = 0 ]
+
+# The periphery's unit benches and lint in the copy, whose ports the patch
+# changes
+eco1-unit: eco1-src
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) unit-periph BUILD=$(abspath $(ECO1_BUILD))/unit THREADS=$(THREADS)
