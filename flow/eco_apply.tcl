@@ -40,6 +40,28 @@ proc eco_pin_net {inst pin} {
     return $net
 }
 
+# An input port reaches the logic through the layout's port and hold
+# buffers. New gates read the port where the last buffer of that chain
+# delivers it, as the gates that they replace did, so that the chain keeps
+# a load and stays as it was.
+proc eco_port_net {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { return $net }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set next [$iterm getNet] }
+        }
+        if {$next eq "NULL"} { return $net }
+        set net $next
+    }
+}
+
 proc eco_net {ref} {
     if {[regexp {^net:(.+)$} $ref -> name]} {
         set net [$::block findNet $name]
@@ -52,7 +74,7 @@ proc eco_net {ref} {
     if {[regexp {^port:(.+)$} $ref -> name]} {
         set bterm [$::block findBTerm $name]
         if {$bterm eq "NULL"} { error "eco_apply: no port $name" }
-        return [$bterm getNet]
+        return [eco_port_net [$bterm getNet]]
     }
     if {[regexp {^tie:([01])$} $ref -> value]} {
         set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]

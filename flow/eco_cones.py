@@ -207,6 +207,17 @@ class Design:
         clock = self.resolve(self.net.cells[register][1]["CLK"])
         return self.gates.get(clock)
 
+    def clock_root(self, register):
+        """The clock net ahead of every clock gate in front of a register."""
+        clock = self.resolve(self.net.cells[register][1]["CLK"])
+        seen = 0
+        while clock in self.gates:
+            clock = self.resolve(self.net.cells[self.gates[clock]][1]["CLK"])
+            seen += 1
+            if seen > 10:
+                raise SystemExit(f"eco_cones: clock gate loop in front of {register}")
+        return clock
+
 
 # --------------------------------------------------------------------------
 # Simulation
@@ -536,10 +547,12 @@ def main():
         master, pins = new.net.cells[register]
         if new.clock_gate(register) is not None:
             raise SystemExit(f"eco_cones: new register {key} behind a clock gate; not handled")
-        # placed and clocked beside the changed register of its module
+        # placed and clocked beside an ungated changed register of its
+        # module on the same clock
         near = next((old.registers[k] for k in changed
                      if k.rsplit(".", 1)[0] == key.rsplit(".", 1)[0]
-                     and new.clock_gate(new.registers[k]) is None), None)
+                     and new.clock_gate(new.registers[k]) is None
+                     and new.clock_root(new.registers[k]) == new.clock_root(register)), None)
         if near is None:
             raise SystemExit(f"eco_cones: no ungated changed register beside {key}")
         flops.append((register, master, near))
@@ -555,10 +568,17 @@ def main():
             out.write(f"eco_cell {name} {master} {{{pins}}}\n")
         for inst, pin, ref in drives:
             out.write(f"eco_drive {{{inst}}} {pin} {{{ref}}}\n")
-        ungated = [old.registers[k] for k in changed if old.clock_gate(old.registers[k]) is None]
+        # A register that loses its clock gate takes the clock leaf of an
+        # ungated changed register on the same clock, of its own module
+        # where there is one
         for register, _ in clocks:
+            module = register_key(register).rsplit(".", 1)[0]
+            ungated = [old.registers[k] for k in changed
+                       if old.clock_gate(old.registers[k]) is None
+                       and old.clock_root(old.registers[k]) == old.clock_root(register)]
+            ungated.sort(key=lambda name: register_key(name).rsplit(".", 1)[0] != module)
             if not ungated:
-                raise SystemExit(f"eco_cones: no ungated register to take {register}'s clock from")
+                raise SystemExit(f"eco_cones: no ungated register on the clock of {register} to take its leaf from")
             out.write(f"eco_clock {{{register}}} {{{ungated[0]}}}\n")
 
     masters = collections.Counter(master for _, master, _ in gates)
