@@ -13,8 +13,8 @@ The plan was read against the requirements by reviewers who had no part
 in it, each working concrete cases through it. Every finding below gives
 the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings DR-18 to DR-22 came from a second
-reading of the plan, and DR-23 to DR-26 from the implementation's own
-runs. The protocol models' findings are in section 2, and the review of
+reading of the plan, and DR-23 to DR-26 and DR-41 from the
+implementation's own runs. The protocol models' findings are in section 2, and the review of
 the change that fixed DR-27 in section 3.
 
 The table lists every finding.
@@ -237,6 +237,21 @@ The table lists every finding.
      - Branch fields are compared in place at pa; the assembler refuses a
        branch whose positions differ or whose immediate does not fit.
      - synthesis estimate; issue unit bench; assembler refusal test
+   * - DR-41
+     - The AHB slave's first reset edge was the third hclk edge of
+       ``hresetn`` low, so ``ahb_hreadyout`` stayed low in the third cycle
+       whenever a transfer was held when ``hresetn`` fell, and at power-on
+       from some random start states, against the third-cycle rule of
+       specification table 9.2. Seen in sign-off's gate-level run of the
+       release 1.1 synthesized netlist from seed 1; the release 1.0
+       bench's pulses ended before the third cycle.
+     - moderate
+     - Release 1.1: the transfer state also resets from the reset tree's
+       pin stage (specification, section 9.2). Release 1.0 keeps the
+       fourth cycle, as its text now says.
+     - release 1.1 bench, fabric run (six-cycle pulses over a held
+       transfer); AHB reset unit bench from 1,000 random starts; sign-off
+       gate-level runs
 
 2. Protocol model findings
 ==========================

@@ -228,7 +228,9 @@ The error counters are 16-bit and saturating. A write to either counter
 of a bank clears both of that bank's counters, and an error in the same
 cycle as the clear is kept. The
 registers reset with the core reset, except that the AHB side's own state
-resets with ``hresetn``.
+resets with ``hresetn``. From release 1.1, ``ahb_hreadyout`` is high from
+the third hclk cycle of ``hresetn`` low, at power-on too; in release 1.0
+it is high from the fourth (Gaida-DNC Specification, section 9.2).
 
 5. Where requests meet
 ======================

@@ -731,6 +731,16 @@ synchronously.
 
 The reset tree of each domain has two register stages: one at the pin and
 one per region. Every unit's flops see reset two cycles after the pin.
+From release 1.1 the AHB slave's transfer state (its state, the
+``ahb_hreadyout`` and ``ahb_hresp`` registers and the request and flush
+levels towards ``clk``) also resets from the pin stage, so it enters reset
+one cycle after the pin; its release still follows the region stage, as
+for every other unit. The register tree starts at random values at power-on
+like any other register, so only the pin stage is known after the first
+edge of ``hresetn`` low. In release 1.0 the transfer state reset from the
+region stage alone: ``ahb_hreadyout`` was high from the fourth hclk cycle
+of ``hresetn`` low, and lower in the third cycle whenever a transfer was
+held when ``hresetn`` fell, or at power-on from some start states.
 Both transmit credit inputs pass through two flops without reset, so the
 credit counters, which leave reset two cycles after the pin, see every
 pulse that the mesh stop returns from the first cycle after its own reset.
@@ -748,8 +758,9 @@ mesh transmit        valid low during reset; credits counted from the first cycl
                      after the pin's release (through the two delay flops)
 memory controller    valid low and mc_rd_ready low during reset and the walk
 AHB, core reset      a held or new transfer ends with ERROR while the core is not ready
-AHB, hclk reset      ahb_hreadyout high from the third hclk cycle of hresetn low; the
-                     first transfer after reset waits until the flush is acknowledged
+AHB, hclk reset      ahb_hreadyout high from the third hclk cycle of hresetn low (release
+                     1.0: from the fourth); the first transfer after reset waits until
+                     the flush is acknowledged
 ===================  ==================================================================
 
 A reset of one domain alone leaves the other running.
@@ -1560,11 +1571,14 @@ mc_if.sv 204: the load of entry    Equivalent in the mutant check, caught in RTL
 17.5 Release 1.1 cases
 ----------------------
 
-Release 1.1 changes ``ERR_LOG`` (Gaida-DNC Interface, table 4.2). Its
-bench and reference model stand as patches beside the RTL patch (ECO 1),
-and the release 1.0 bench stays as it is. The patched bench adds five
-cases to the ``directed`` run and one to ``reset_core``, which Table 17.9
-lists. Each was seen to fail on the release 1.0 RTL. The existing ECC and
+Release 1.1 changes ``ERR_LOG`` (Gaida-DNC Interface, table 4.2) and the
+AHB side's entry into reset (section 9.2). Its bench and reference model
+stand as patches beside the RTL patches (ECO 1), and the release 1.0
+bench stays as it is. The patched bench adds five cases to the
+``directed`` run, one to ``reset_core`` and one to ``fabric``, and a unit
+bench of the reset tree and the AHB slave that starts from random register
+values, which Table 17.9 lists. Each was seen to fail on the release 1.0
+RTL. The existing ECC and
 register cases clear the log before each error and read the new fields,
 and the register case no longer expects ERROR from a write to ``ERR_LOG``.
 With the patches the ``directed`` run takes 148,311 cycles and
@@ -1584,6 +1598,14 @@ err_log two banks      directed    two banks reporting in one cycle log the high
                                    one, as release 1.0 picks, with more 0
 err_log core reset     reset_core  after ``rst_n`` in mid-traffic the first allowed
                                    read gives 0 and a clearing write answers OKAY
+hresetn over a held    fabric      four ``hresetn`` pulses of six cycles, each while a
+transfer                           transfer is held: ``ahb_hreadyout`` is high in
+                                   every cycle of ``hresetn`` low from the third
+hresetn random starts  unit bench  1,000 runs, each with every register of the reset
+                                   tree and the AHB slave drawn at random: the same
+                                   rule at power-on and over a held transfer, and a
+                                   transfer taken in the first cycle after each
+                                   release still gets its wait state
 =====================  ==========  ==================================================
 
 Which cycle meets the clearing write shows only inside the node, because
