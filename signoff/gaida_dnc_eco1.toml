@@ -22,24 +22,35 @@ gds   = "build/eco1/final/gaida_dnc.gds"
 [frozen]
 start  = "build/flow/final/gaida_dnc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg.err_more_q$_SDFFE_PP0P_", "u_cfg.err_valid_q$_SDFFE_PP0P_",
-          "u_cfg._227_", "u_cfg._228_", "u_cfg._241_", "u_cfg._244_", "u_cfg._249_", "u_cfg._251_",
+except = ["u_cfg.err_more_q$_SDFFE_PP0P_", "u_cfg.err_valid_q$_SDFFE_PP0P_", "_14794_",
+          "rebuffer616", "rebuffer8934", "remap24071", "u_ahb._085_", "u_ahb._086_",
+          "u_ahb._089_", "u_ahb._092_", "u_ahb._093_", "u_ahb._102_", "u_ahb._103_",
+          "u_ahb._104_", "u_ahb._105_", "u_ahb._106_", "u_ahb._107_", "u_ahb._108_",
+          "u_ahb._109_", "u_ahb._110_", "u_ahb._111_", "u_ahb._112_", "u_ahb._113_",
+          "u_ahb._114_", "u_ahb._115_", "u_ahb._116_", "u_ahb._117_", "u_ahb._118_",
+          "u_ahb._119_", "u_ahb._120_", "u_ahb._121_", "u_ahb._122_", "u_ahb._124_",
+          "u_ahb._125_", "u_ahb._126_", "u_ahb._127_", "u_ahb._128_", "u_ahb._129_",
+          "u_ahb._133_", "u_ahb._137_", "u_ahb._138_", "u_ahb._139_", "u_ahb._141_",
+          "u_ahb._142_", "u_ahb._143_", "u_ahb._144_", "u_ahb._145_", "u_ahb._146_",
+          "u_ahb._147_", "u_ahb._148_", "u_ahb._149_", "u_ahb._150_", "u_ahb._151_",
+          "u_ahb._152_", "u_ahb._153_", "u_ahb._154_", "u_ahb._155_",
           "u_bridge.u_rdata._0735_", "u_bridge.u_rdata._0775_", "u_bridge.u_rdata._0920_",
           "u_bridge.u_rdata._1086_", "u_bridge.u_rdata._1102_", "u_bridge.u_rdata._1156_",
-          "remap24071", "_14794_"]
-reason = "err_more_q is the register that the patch adds, and err_valid_q moves from the error log's clock gate to the ungated clock leaf of err_q, since a clear now changes it too; the other fourteen are the gates of the old error log and read data cones that drive nothing after the patch, swept by the ECO stage (its log lists them)"
+          "u_cfg._227_", "u_cfg._228_", "u_cfg._241_", "u_cfg._244_", "u_cfg._249_",
+          "u_cfg._251_"]
+reason = "err_more_q is the register that the patch adds, and err_valid_q moves from the error log's clock gate to the ungated clock leaf of err_q, since a clear now changes it too; the other 67 are the gates of the old error log, read data and AHB transfer-state cones that drive nothing after the patch (65), and two repair inverters of the layout whose only loads were gates of the old AHB cones, swept by the ECO stage (its log lists them)"
 
 # The ECO's own bounds, from the cones of the patched netlist (runs/eco1.rst):
-# 93 cells to add with half again for repair buffers, at most the 79 gates
+# 169 cells to add with half again for repair buffers, at most the 148 gates
 # of the replaced cones removed, no start cell sized or moved, and at most
-# twice the 147 nets that the new cells and drives touch routed again.
+# twice the 244 nets that the new cells and drives touch routed again.
 [[goal]]
 figure = "cells_added"
-max    = 140
+max    = 254
 
 [[goal]]
 figure = "cells_removed"
-max    = 79
+max    = 148
 
 [[goal]]
 figure = "cells_resized"
@@ -51,7 +62,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 294
+max    = 488
 
 # ---------------------------------------------------------------------------
 # Macros, with the project's behavioural models
