@@ -739,7 +739,7 @@ for every other unit. The register tree starts at random values at power-on
 like any other register, so only the pin stage is known after the first
 edge of ``hresetn`` low. In release 1.0 the transfer state reset from the
 region stage alone: ``ahb_hreadyout`` was high from the fourth hclk cycle
-of ``hresetn`` low, and lower in the third cycle whenever a transfer was
+of ``hresetn`` low, and low in the third cycle whenever a transfer was
 held when ``hresetn`` fell, or at power-on from some start states.
 Both transmit credit inputs pass through two flops without reset, so the
 credit counters, which leave reset two cycles after the pin, see every
