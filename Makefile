@@ -58,19 +58,20 @@ signoff-eco1-bench: eco1-src
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off of the release 1.0 layout and of ECO 1, side by side,
-# then the project's own checks on each. SIGNOFF_FLAGS=--record writes the
-# runs' figures to runs/signoff.csv.
+# The whole sign-off of ECO 1 and of the release 1.0 layout, one after the
+# other (side by side, the two runs need more than this machine's 47 GB),
+# then the project's own checks on each. Both runs go ahead whatever the
+# first one's verdict. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: final eco1 eco1-src
 	@mkdir -p $(BUILD)/signoff
-	@echo "sign-off: $(BUILD)/signoff/full.log and $(BUILD)/signoff/eco1.log"
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
-	    > $(BUILD)/signoff/full.log 2>&1 & first=$$!; \
-	 signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
-	    > $(BUILD)/signoff/eco1.log 2>&1 & second=$$!; \
-	 wait $$first; one=$$?; wait $$second; two=$$?; \
+	@echo "sign-off: $(BUILD)/signoff/eco1.log, then $(BUILD)/signoff/full.log"
+	@signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
+	    > $(BUILD)/signoff/eco1.log 2>&1; two=$$?; \
+	 signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	    > $(BUILD)/signoff/full.log 2>&1; one=$$?; \
 	 tail -n 2 $(BUILD)/signoff/full.log $(BUILD)/signoff/eco1.log; [ $$one = 0 ] && [ $$two = 0 ]
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco1-checks
