@@ -140,6 +140,14 @@ eco1: eco1-final
 # The checks run in the patched copy, so that the reset and equivalence
 # checks read the patched RTL. The new register joins its chain right
 # after the register that it was placed beside.
+#
+# The ECO's netlist is proved equal to the patched RTL in two steps: the
+# patched synthesized netlist against the patched RTL, then the ECO's
+# netlist against the patched synthesized netlist, guided by the stages of
+# both syntheses (the ECO's netlist is the 1.0 netlist with the patched
+# cones). The direct proof of the ECO's netlist against the RTL found no
+# partner for 5,003 of the reference's registers and gave no answer within
+# its hour (run eco1).
 ECO1_CHAINS  := $(ECO1_BUILD)/chains.tsv
 
 $(ECO1_CHAINS): $(CTS_DIR)/done $(ECO1_EDITS) flow/eco_chains.py
@@ -150,7 +158,11 @@ $(ECO1_CHAINS): $(CTS_DIR)/done $(ECO1_EDITS) flow/eco_chains.py
 eco1-checks: eco1 eco1-src $(ECO1_CHAINS)
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) checks BUILD=$(ECO1_WORK) THREADS=$(THREADS) RUN_NAME=$(RUN_NAME) \
 	    CHECK_BUILD=$(abspath $(ECO1_BUILD))/checks CHECK_FINAL=$(abspath $(ECO1_FINAL)) \
-	    CHECK_CHAINS=$(abspath $(ECO1_CHAINS)) EQUIV_NETLIST=$(abspath $(ECO1_FINAL))/gaida_dnc.v
+	    CHECK_CHAINS=$(abspath $(ECO1_CHAINS)) EQUIV_NETLIST=$(ECO1_SYNTH)
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) check-equiv BUILD=$(ECO1_WORK) THREADS=$(THREADS) \
+	    CHECK_BUILD=$(abspath $(ECO1_BUILD))/checks EQUIV_DIR=$(abspath $(ECO1_BUILD))/checks/equiv_final \
+	    EQUIV_NETLIST=$(abspath $(ECO1_FINAL))/gaida_dnc.v EQUIV_GOLDEN=$(ECO1_SYNTH) \
+	    EQUIV_HINTS="$(ECO1_WORK)/flow/synth/stages $(abspath $(SYNTH_DIR))/stages"
 
 # Worst paths through the cells of the patch, at SS and FF
 .PHONY: eco1-paths

@@ -219,7 +219,7 @@ define refused
 endef
 
 REFUSALS := refuse-bank-cut refuse-bank-slow refuse-insertion refuse-outline-tall refuse-outline-slvt \
-            refuse-scan-broken refuse-reset-removed refuse-equiv refuse-view-pins
+            refuse-scan-broken refuse-reset-removed refuse-equiv refuse-equiv-golden refuse-view-pins
 
 .PHONY: $(REFUSALS)
 
@@ -262,6 +262,13 @@ refuse-equiv:
 	@$(PYTHON) tests/checks/tie_pin.py --netlist $(REFUSAL_EQUIV_NETLIST) --instance 'u_ahb.ahb_hreadyout$$' --pin D \
 	    --out $(REFUSAL_DIR)/equiv_tied/gaida_dnc.v
 	$(call refused,equiv_tied,check-equiv EQUIV_NETLIST=$(REFUSAL_DIR)/equiv_tied/gaida_dnc.v EQUIV_DIR=$(REFUSAL_DIR)/equiv_tied/run,EQUIVALENCE FAIL: the netlist differs)
+
+# The same tie, against the untied netlist as the golden
+refuse-equiv-golden:
+	@mkdir -p $(REFUSAL_DIR)/equiv_golden
+	@$(PYTHON) tests/checks/tie_pin.py --netlist $(REFUSAL_EQUIV_NETLIST) --instance 'u_ahb.ahb_hreadyout$$' --pin D \
+	    --out $(REFUSAL_DIR)/equiv_golden/gaida_dnc.v
+	$(call refused,equiv_golden,check-equiv EQUIV_NETLIST=$(REFUSAL_DIR)/equiv_golden/gaida_dnc.v EQUIV_GOLDEN=$(REFUSAL_EQUIV_NETLIST) EQUIV_DIR=$(REFUSAL_DIR)/equiv_golden/run,EQUIVALENCE FAIL: the netlist differs)
 
 # A copy of the built LEF without one signal pin
 refuse-view-pins:
