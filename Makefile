@@ -77,10 +77,11 @@ signoff: final eco1 eco1-src
 	$(MAKE) --no-print-directory eco1-checks
 
 # The release bars on ECO 1, then the hand-off views and reports from its
-# database. Both runs can go side by side once the layouts are built.
+# database, titled run eco1. Run it after make signoff, not beside it: two
+# sign-off runs side by side need more than this machine's 47 GB.
 release: final eco1
 	signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
-	$(MAKE) --no-print-directory views e2 e3 drawing VIEWS_FROM=$(ECO1_FINAL) CHECK_FINAL=$(ECO1_FINAL) \
+	$(MAKE) --no-print-directory views e2 e3 drawing RUN_NAME=eco1 VIEWS_FROM=$(ECO1_FINAL) CHECK_FINAL=$(ECO1_FINAL) \
 	    CHECK_BUILD=$(ECO1_BUILD)/checks
 
 # The drc check samples a fifth of the die's windows. Further draws on the

@@ -156,7 +156,7 @@ $(ECO1_CHAINS): $(CTS_DIR)/done $(ECO1_EDITS) flow/eco_chains.py
 .PHONY: eco1-checks
 
 eco1-checks: eco1 eco1-src $(ECO1_CHAINS)
-	@$(MAKE) --no-print-directory -C $(ECO1_SRC) checks BUILD=$(ECO1_WORK) THREADS=$(THREADS) RUN_NAME=$(RUN_NAME) \
+	@$(MAKE) --no-print-directory -C $(ECO1_SRC) checks BUILD=$(ECO1_WORK) THREADS=$(THREADS) RUN_NAME=eco1 \
 	    CHECK_BUILD=$(abspath $(ECO1_BUILD))/checks CHECK_FINAL=$(abspath $(ECO1_FINAL)) \
 	    CHECK_CHAINS=$(abspath $(ECO1_CHAINS)) EQUIV_NETLIST=$(ECO1_SYNTH)
 	@$(MAKE) --no-print-directory -C $(ECO1_SRC) check-equiv BUILD=$(ECO1_WORK) THREADS=$(THREADS) \
