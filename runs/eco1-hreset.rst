@@ -162,6 +162,6 @@ whole sign-off runs it. The ECO's figures are in ``runs/eco1.rst``.
 --------------
 
 The unit bench drives the clk side as a stub that acknowledges every flush
-and never answers a request; the crossing with a running core is covered
-by the ``fabric`` run only. Release 1.0 stays as it is and keeps the
+and never answers a request; a reset over a transfer that a running core
+answers is run only by the ``fabric`` run, with four pulses. Release 1.0 stays as it is and keeps the
 fourth cycle, which its specification text now states.

@@ -13,4 +13,5 @@ release,final,13.4,0.0,10.0,0,0,18571,0.652,2026-12-21,8bc2030,clean
 abstracts-1,final,-15.3,-65.9,3.9,0,0,,,2026-12-22,4d9266a+,modified
 abstracts-2,final,-15.3,-65.9,10.1,0,0,,,2026-12-22,4d9266a+,modified
 release-2,final,-5.8,-12.6,10.1,0,0,18472,0.653,2026-12-22,de9b3b2,clean
-eco1,final,-5.9,-12.9,10.0,0,0,18481,0.653,2026-12-22,e663b2d,clean
+eco1-first,final,-5.9,-12.9,10.0,0,0,18481,0.653,2026-12-22,e663b2d,clean
+eco1,final,-5.8,-12.8,10.1,0,0,18482,0.653,2026-12-23,cdec1d5,clean

@@ -16,16 +16,16 @@ gaida_dnc,timed_endpoints,113932
 gaida_dnc,wire_length_um,1.08307e+06
 gaida_dnc_eco1,bench_cycles,12856
 gaida_dnc_eco1,bench_request_interval,1.894
-gaida_dnc_eco1,cell_area_um2,18480.7
+gaida_dnc_eco1,cell_area_um2,18482.3
 gaida_dnc_eco1,core_area_um2,53539.3
 gaida_dnc_eco1,die_area_um2,55565.1
 gaida_dnc_eco1,excepted_endpoints,384
 gaida_dnc_eco1,exceptions,10
-gaida_dnc_eco1,hold_slack_ns,0.00775
+gaida_dnc_eco1,hold_slack_ns,0.007744
 gaida_dnc_eco1,max_delays_ns,10.8333
 gaida_dnc_eco1,period_ns,0.8333
 gaida_dnc_eco1,power_mw,182.218
-gaida_dnc_eco1,setup_slack_ns,0.029155
-gaida_dnc_eco1,synth_cells,92795
+gaida_dnc_eco1,setup_slack_ns,0.02926
+gaida_dnc_eco1,synth_cells,92805
 gaida_dnc_eco1,timed_endpoints,113936
-gaida_dnc_eco1,wire_length_um,1.08727e+06
+gaida_dnc_eco1,wire_length_um,1.08791e+06
