@@ -28,15 +28,13 @@ The figures below come from clean clones, with an empty home folder and
 an empty build folder, of two commits whose layout and sign-off inputs are
 the same. On commit 1c3e517, ``make signoff THREADS=4 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record`` built both layouts, ran the whole sign-off of
-both configurations and the project's own checks, all passing.
-On commit cdec1d5, the same command gave the same sign-off figures, while
+both configurations and the project's own checks, all passing, and
+``make release`` on the same build gave SIGNOFF PASS, 29 checks, with the
+views, E2, E3 and the drawing under ``runs/``. On commit cdec1d5, the same command gave the same sign-off figures, while
 the project's equivalence check of the ECO's netlist, then a direct proof,
 gave no answer (section 5); ``make release`` on that build gave SIGNOFF
-PASS, 29 checks, with the views, E2, E3 and the drawing; the E2 and E3
-tables and the drawing under ``runs/`` were then written again on that
-build with the run's name, by the commands that the release target of
-1c3e517 runs (``make e2 e3 drawing RUN_NAME=eco1`` with the ECO's
-folders), and differ from the release run's only in their title. In both
+PASS, 29 checks, with the same figures, and its reports titled run
+release (the release target now names them run eco1). In both
 builds the 1.0 DEF is byte-identical to run release-2's, and the ECO's DEF is the
 same (SHA-256 cdc29913...b28fdd2) as the working tree's.
 
