@@ -219,7 +219,8 @@ define refused
 endef
 
 REFUSALS := refuse-bank-cut refuse-bank-slow refuse-insertion refuse-outline-tall refuse-outline-slvt \
-            refuse-scan-broken refuse-reset-removed refuse-equiv refuse-equiv-golden refuse-view-pins
+            refuse-scan-broken refuse-reset-removed refuse-equiv refuse-equiv-golden refuse-view-pins \
+            refuse-release-hash
 
 .PHONY: $(REFUSALS)
 
@@ -276,3 +277,29 @@ refuse-view-pins:
 	@test -f $(VIEW_LEF) || { echo "refusal view_pins: no $(VIEW_LEF), run make views first"; exit 1; }
 	@sed '/^  PIN mc_cmd_valid$$/,/^  END mc_cmd_valid$$/d' $(VIEW_LEF) > $(REFUSAL_DIR)/view_pins/gaida_dnc.lef
 	$(call refused,view_pins,check-view-pins VIEW_LEF=$(REFUSAL_DIR)/view_pins/gaida_dnc.lef,missing from the view .1.: mc_cmd_valid)
+
+# --------------------------------------------------------------------------
+# Releases 1.0 and 1.1, built again
+# --------------------------------------------------------------------------
+
+# The routed DEFs of run release-2 (1.0) and run eco1 (1.1) from a clean
+# build of commit 1c3e517, by SHA-256, relative to the build folder
+RELEASE_SUMS  := runs/release-2.def.sha256 runs/eco1.def.sha256
+HASH_BUILD    ?= $(or $(BUILD),build)
+
+.PHONY: check-release-hashes refuse-release-hash
+
+check-release-hashes:
+	@failed=0; for sums in $(RELEASE_SUMS); do \
+	  ( cd $(HASH_BUILD) && sha256sum --check --strict $(abspath $$sums) ) || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "RELEASE HASHES PASS"; else echo "RELEASE HASHES FAIL"; exit 1; fi
+
+# One cell of the 1.0 DEF flipped
+refuse-release-hash:
+	@rm -rf $(REFUSAL_DIR)/release_hash
+	@mkdir -p $(REFUSAL_DIR)/release_hash/flow/final $(REFUSAL_DIR)/release_hash/eco1/final
+	@sed '0,/+ PLACED \(.*\) N ;/s//+ PLACED \1 FN ;/' $(HASH_BUILD)/flow/final/gaida_dnc.def \
+	    > $(REFUSAL_DIR)/release_hash/flow/final/gaida_dnc.def
+	@cp $(HASH_BUILD)/eco1/final/gaida_dnc.def $(REFUSAL_DIR)/release_hash/eco1/final/
+	$(call refused,release_hash,check-release-hashes HASH_BUILD=$(REFUSAL_DIR)/release_hash,flow/final/gaida_dnc.def: FAILED)
