@@ -14,6 +14,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dx\w+)_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INVx\d+|CKINVDCx\d+|INVxp\d+)_ASAP7_75t_(L|R|SL)$")
+LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_(L|R|SL)$")
 
 
 def plain(name):
@@ -33,7 +34,9 @@ args = parser.parse_args()
 # --------------------------------------------------------------------------
 
 # Each net lists what it feeds that a scan path can pass: a scan input, a
-# buffer or inverter input, or an output port through an assign.
+# buffer or inverter input, a lock-up latch's D, or an output port through
+# an assign. A lock-up latch passes the bit on uninverted and within the
+# same shift cycle, so it is traced as a buffer.
 loads = {}
 outputs = {}
 
@@ -61,6 +64,8 @@ for statement in body.split(";"):
         kind = "buffer"
     elif INVERTER.match(master):
         kind = "inverter"
+    elif LOCKUP.match(master):
+        kind = "lockup"
     else:
         continue
     connections = {pin: plain(net) for pin, net in PIN.findall(pins)}
@@ -69,12 +74,15 @@ for statement in body.split(";"):
             loads.setdefault(connections["SI"], []).append(("flop", name, None))
         if "QN" in connections:
             outputs[name] = connections["QN"]
+    elif kind == "lockup":
+        if "D" in connections and "Q" in connections:
+            loads.setdefault(connections["D"], []).append(("buffer", name, connections["Q"]))
     elif "A" in connections and "Y" in connections:
         loads.setdefault(connections["A"], []).append((kind, name, connections["Y"]))
 
 
 def next_stops(net):
-    """Scan inputs and ports that a net reaches through buffers, inverters and assigns."""
+    """Scan inputs and ports that a net reaches through buffers, latches, inverters and assigns."""
     stops = []
     pending = [(net, 0)]
     seen = set()
