@@ -17,11 +17,13 @@ include tools/sim.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include model/model.mk
 -include microcode/microcode.mk
 -include tb/bench.mk
 -include $(wildcard tb/unit/*.mk)
 -include eco/eco.mk
+-include flow/v2/v2.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -30,13 +32,17 @@ clean:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Steps joined by '+' run side by side
+# Steps joined by '+' run side by side. The release 2.0 layout runs to
+# detailed routing with its early sign-off and floorplan checks; the 1.0
+# layout is built for ECO 1, and its hashes are compared by make signoff.
 CI_STEPS := lint ucode-check unit-dir+unit-disp+unit-issue+unit-periph \
-            bench-model bench-verilator signoff-bench+final signoff-early+flow-check+checks \
-            eco1-lint eco1-bench-model+eco1-bench+eco1-unit+eco1-hreset signoff-eco1-bench+eco1
+            bench-model bench-verilator signoff-bench+final+v2-place \
+            signoff-v2-early+v2-flow-check+v2-route+checks \
+            eco1-lint eco1-bench-model+eco1-bench+eco1-unit+eco1-hreset signoff-eco1-bench+eco1+signoff-v2-design
 
 SIGNOFF_CONFIG := signoff/gaida_dnc.toml
 SIGNOFF_ECO1   := signoff/gaida_dnc_eco1.toml
+SIGNOFF_V2     := signoff/gaida_dnc_v2.toml
 
 # Cores for the sign-off of the sources, whose runs do not depend on the
 # layout's pinned thread count
@@ -58,31 +64,49 @@ signoff-eco1-bench: eco1-src
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off of ECO 1 and of the release 1.0 layout, one after the
-# other (side by side, the two runs need more than this machine's 47 GB),
-# then the project's own checks on each. Both runs go ahead whatever the
-# first one's verdict. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# Release 2.0: the 1.0 and 1.1 layouts built again and compared with the
+# hashes of their release runs, then the whole sign-off of 2.0 and the
+# project's own checks on it. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final eco1 eco1-src
+.PHONY: signoff-all signoff-v2-early signoff-v2-design
+
+signoff: final eco1 eco1-src v2
 	@mkdir -p $(BUILD)/signoff
-	@echo "sign-off: $(BUILD)/signoff/eco1.log, then $(BUILD)/signoff/full.log"
+	@$(MAKE) --no-print-directory check-release-hashes; hashes=$$?; \
+	 echo "sign-off: $(BUILD)/signoff/v2.log"; \
+	 signoff run $(SIGNOFF_V2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/v2 \
+	    > $(BUILD)/signoff/v2.log 2>&1; run=$$?; \
+	 tail -n 2 $(BUILD)/signoff/v2.log; [ $$hashes = 0 ] && [ $$run = 0 ]
+	$(MAKE) --no-print-directory v2-checks
+
+# The whole sign-off of release 1.1 and of release 1.0 as well, one after
+# the other (two runs side by side need more than this machine's 47 GB),
+# each followed by its own checks
+signoff-all: signoff
 	@signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
 	    > $(BUILD)/signoff/eco1.log 2>&1; two=$$?; \
 	 signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
 	    > $(BUILD)/signoff/full.log 2>&1; one=$$?; \
-	 tail -n 2 $(BUILD)/signoff/full.log $(BUILD)/signoff/eco1.log; [ $$one = 0 ] && [ $$two = 0 ]
+	 tail -n 2 $(BUILD)/signoff/eco1.log $(BUILD)/signoff/full.log; [ $$one = 0 ] && [ $$two = 0 ]
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco1-checks
 
-# The release bars on ECO 1, then the hand-off views and reports from its
-# database, titled run eco1. Run it after make signoff, not beside it: two
-# sign-off runs side by side need more than this machine's 47 GB.
-release: final eco1
-	signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
-	$(MAKE) --no-print-directory views e2 e3 drawing RUN_NAME=eco1 VIEWS_FROM=$(ECO1_FINAL) CHECK_FINAL=$(ECO1_FINAL) \
-	    CHECK_BUILD=$(ECO1_BUILD)/checks
+# Constraints and taps of the release 2.0 placement, and its sources
+signoff-v2-early: v2-place
+	signoff run $(SIGNOFF_V2) -j $(SIGNOFF_JOBS) --early $(V2_PLACE)/placed.def --out $(BUILD)/signoff/v2_early
+
+signoff-v2-design: eco1-src
+	signoff run $(SIGNOFF_V2) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/v2_design
+
+# The release bars on release 2.0, then the hand-off views and reports
+# from its database, titled run v2. Run it after make signoff, not beside
+# it: two sign-off runs side by side need more than this machine's 47 GB.
+release: v2
+	signoff run $(SIGNOFF_V2) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
+	$(MAKE) --no-print-directory views e2 e3 drawing RUN_NAME=v2 VIEWS_FROM=$(V2_FINAL) CHECK_FINAL=$(V2_FINAL) \
+	    CHECK_BUILD=$(V2_BUILD)/checks
 
 # The drc check samples a fifth of the die's windows. Further draws on the
 # same build, then the windows that these and the whole run's draw covered.
