@@ -52,10 +52,11 @@ proc worst_slacks {} {
          [worst_slack -min -corner ss] [worst_slack -min -corner ff]
 }
 
-# Leakage at SS in watts, of the whole design and of the macros
+# Leakage at SS in watts: the whole design, then its sequential,
+# combinational, clock and macro cells
 proc leakage {} {
     set power [sta::design_power [sta::find_corner ss]]
-    list [lindex $power 2] [lindex $power 18]
+    lmap index {2 6 10 14 18} { lindex $power $index }
 }
 
 # Standard cells and their SLVT share, taps and fill left out
@@ -131,9 +132,9 @@ puts "leakage: [dict size $candidates] candidates"
 
 # A pair is swapped only where the two masters have the same outline, pin
 # shapes and metal obstructions, so that no wire needs to change, and the
-# same timing arcs at every corner. Their implant layers differ by design. ASAP7's RVT XOR and XNOR cells at FF carry
-# other arcs than their SS views and the other flavours, and such a swap
-# would leave arcs untimed.
+# same timing arcs at every corner. Their implant layers differ by design.
+# ASAP7's RVT XOR and XNOR cells carry other arcs at FF than at SS, and a
+# swap to them would leave arcs untimed.
 proc master_shapes {master} {
     set shapes [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
     foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
@@ -173,13 +174,13 @@ proc swap_target {from_name to_name} {
     set target ""
     set master [$db findMaster $to_name]
     if {$master eq "NULL"} {
-        dict set refused $from_name "no $to_name"
+        dict set refused $from_name [list $to_name "no such master"]
     } elseif {[lsearch -exact [lmap pattern $::env(LAYOUT_DONT_USE) { string match $pattern $to_name }] 1] >= 0} {
-        dict set refused $from_name "$to_name is not to be used"
+        dict set refused $from_name [list $to_name "not to be used"]
     } elseif {[master_shapes [$db findMaster $from_name]] ne [master_shapes $master]} {
-        dict set refused $from_name "$to_name differs in outline or pins"
+        dict set refused $from_name [list $to_name "other outline or pins"]
     } elseif {[regsub -all $from_name [timing_arcs $from_name] {}] ne [regsub -all $to_name [timing_arcs $to_name] {}]} {
-        dict set refused $from_name "$to_name has other timing arcs"
+        dict set refused $from_name [list $to_name "other timing arcs"]
     } else {
         set target $master
     }
@@ -200,42 +201,46 @@ proc output_slack {sta_inst} {
     return $worst
 }
 
+# The cell's delay is read from pin arrivals, since arc delays are slow to
+# query one cell at a time.
 proc cell_delay {sta_inst} {
-    set worst 0.0
-    foreach edge [get_timing_edges -of_objects $sta_inst] {
-        foreach property {delay_max_rise delay_max_fall} {
-            set delay [get_property $edge $property]
-            if {[string is double -strict $delay]} { set worst [expr {max($worst, $delay)}] }
+    set input  0.0
+    set output 0.0
+    foreach pin [get_pins -of_objects $sta_inst] {
+        set arrival [get_property $pin arrival_max]
+        if {![string is double -strict $arrival]} continue
+        switch [get_property $pin direction] {
+            input  { set input  [expr {max($input, $arrival)}] }
+            output { set output [expr {max($output, $arrival)}] }
         }
     }
-    return $worst
+    expr {max(0.0, $output - $input)}
 }
 
-# Swapped cells whose paths break the targets, each once
-proc cells_on_failing_paths {delay corner target swapped} {
+# Swapped cells in the fan-in of failing paths, or loading a net in it.
+# A slower side input slows the path through the output slew of a cell on
+# it, so such a cause can lie some levels away from the path.
+proc cells_beside_failing_paths {delay corner target swapped levels} {
     set found {}
     foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $target \
-                      -group_path_count 200 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set nets [get_nets -quiet -of_objects $pin]
-            set pins [concat [list $pin] [expr {$nets eq "" ? {} : [get_pins -quiet -of_objects $nets]}]]
-            foreach other $pins {
-                set inst [get_property $other instance]
-                if {$inst eq ""} continue
-                set name [get_full_name $inst]
-                if {[dict exists $swapped $name]} { dict set found $name 1 }
+                      -group_path_count 50 -endpoint_path_count 1] {
+        set pins [lmap point [get_property $path points] { get_property $point pin }]
+        foreach inst [get_fanin -to $pins -only_cells -levels $levels] {
+            if {[get_full_name $inst] eq ""} continue
+            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                foreach net [get_nets -quiet -of_objects $pin] {
+                    foreach load [get_cells -quiet -of_objects $net] {
+                        set name [get_full_name $load]
+                        if {[dict exists $swapped $name]} { dict set found $name 1 }
+                    }
+                }
             }
+            if {[dict exists $swapped [get_full_name $inst]]} { dict set found [get_full_name $inst] 1 }
         }
     }
     dict keys $found
 }
 
-# A cell is swapped where its worst slack exceeds LEAKAGE_SLACK by the
-# delay that it gains. That gain is measured on the swapped cell, so every
-# cell of enough slack is swapped first and those short of it go back.
-# Swaps on paths that then miss the floor are taken back, largest gain
-# first, half of them a round.
 proc swap_master {name master} {
     global candidates
     if {![[lindex [dict get $candidates $name] 0] swapMaster $master]} {
@@ -243,77 +248,103 @@ proc swap_master {name master} {
     }
 }
 
-# Timing is queried in one sweep and the swaps follow in another, since a
-# query after each swap would update the timing once a cell.
+# A cell is swapped where its worst slack exceeds LEAKAGE_SLACK by the
+# delay that it gains. That gain is measured on the swapped cell, so every
+# cell of enough slack is swapped first and those short of it go back.
+# Swaps on paths that then miss the floor are taken back, largest gain
+# first, half of them a round. Cells taken back can qualify again once
+# the pass has settled, so the pass is repeated up to three times. Timing
+# is queried in one sweep and the swaps follow in another, since a query
+# after each swap would update the timing once a cell.
 proc swap_pass {label from to} {
     global candidates swap_slack floor setup_target hold_target pass_counts
     set swapped {}
-    dict for {name record} $candidates {
-        lassign $record inst sta_inst
-        set master [$inst getMaster]
-        if {![string match *_$from [$master getName]]} continue
-        set target [swap_target [$master getName] [regsub "_$from\$" [$master getName] "_$to"]]
-        if {$target eq ""} continue
-        set slack [output_slack $sta_inst]
-        if {$slack <= $swap_slack} continue
-        dict set swapped $name [list $master $target [cell_delay $sta_inst] $slack]
-    }
-    dict for {name record} $swapped {
-        swap_master $name [lindex $record 1]
-    }
-    set tried [dict size $swapped]
+    set gains {}
+    set tried 0
+    for {set cycle 1} {$cycle <= 3} {incr cycle} {
+        set settled [dict size $swapped]
+        set trial {}
+        dict for {name record} $candidates {
+            lassign $record inst sta_inst
+            set master [$inst getMaster]
+            if {![string match *_$from [$master getName]]} continue
+            set target [swap_target [$master getName] [regsub "_$from\$" [$master getName] "_$to"]]
+            if {$target eq ""} continue
+            set slack [output_slack $sta_inst]
+            set gain  [expr {[dict exists $gains $name] ? [dict get $gains $name] : 0.0}]
+            if {$slack <= $swap_slack + $gain} continue
+            dict set trial $name [list $master $target [cell_delay $sta_inst] $slack]
+        }
+        if {[dict size $trial] == 0} break
+        dict for {name record} $trial {
+            swap_master $name [lindex $record 1]
+        }
+        incr tried [dict size $trial]
 
-    set short {}
-    dict for {name record} $swapped {
-        lassign $record master target delay slack
-        set gain [expr {[cell_delay [lindex [dict get $candidates $name] 1]] - $delay}]
-        if {$slack - $gain <= $swap_slack} {
-            lappend short $name
-        } else {
-            dict set swapped $name [list $master $gain]
+        set short {}
+        dict for {name record} $trial {
+            lassign $record master target delay slack
+            set gain [expr {[cell_delay [lindex [dict get $candidates $name] 1]] - $delay}]
+            dict set gains $name $gain
+            if {$slack - $gain <= $swap_slack} {
+                lappend short $name
+            } else {
+                dict set swapped $name [list $master $gain]
+            }
         }
-    }
-    foreach name $short {
-        swap_master $name [lindex [dict get $swapped $name] 0]
-        dict unset swapped $name
-    }
+        foreach name $short {
+            swap_master $name [lindex [dict get $trial $name] 0]
+        }
 
-    set undone 0
-    for {set round 1} {$round <= 12} {incr round} {
-        set failing {}
-        dict for {name record} $swapped {
-            set slack [output_slack [lindex [dict get $candidates $name] 1]]
-            if {$slack < $floor} { lappend failing [list $name [lindex $record 1]] }
-        }
-        set setup [worst_slack -max -corner ss]
-        set hold  [worst_slack -min -corner ff]
-        puts [format "leakage: %s round %d, %d swapped, %d below the floor, setup ss %.1f ps, hold ff %.1f ps" \
-            $label $round [dict size $swapped] [llength $failing] $setup $hold]
-        if {[llength $failing] == 0 && $setup >= $setup_target && $hold >= $hold_target} break
+        set reach 0
+        for {set round 1} {$round <= 16} {incr round} {
+            set failing {}
+            dict for {name record} $swapped {
+                set slack [output_slack [lindex [dict get $candidates $name] 1]]
+                if {$slack < $floor} { lappend failing [list $name [lindex $record 1]] }
+            }
+            set setup [worst_slack -max -corner ss]
+            set hold  [worst_slack -min -corner ff]
+            puts [format "leakage: %s cycle %d round %d, %d swapped, %d below the floor, setup ss %.3f ps, hold ff %.3f ps" \
+                $label $cycle $round [dict size $swapped] [llength $failing] $setup $hold]
+            if {[llength $failing] == 0 && $setup >= $setup_target && $hold >= $hold_target} break
 
-        # Past the floor check, what is left comes from loads that changed
-        # beside a path, so the swaps on and beside failing paths go back.
-        if {[llength $failing]} {
-            set failing [lsort -real -decreasing -index 1 $failing]
-            set count [expr {$round >= 8 ? [llength $failing] : ([llength $failing] + 1) / 2}]
-            set names [lmap item [lrange $failing 0 [expr {$count - 1}]] { lindex $item 0 }]
-        } else {
-            set names {}
-            if {$setup < $setup_target} { lappend names {*}[cells_on_failing_paths max ss $setup_target $swapped] }
-            if {$hold < $hold_target}   { lappend names {*}[cells_on_failing_paths min ff $hold_target $swapped] }
-            if {$round == 12 || [llength $names] == 0} { set names [dict keys $swapped] }
+            # Past the floor check, what is left comes from loads and
+            # slews that changed beside a path. The swaps in a widening
+            # fan-in of the failing paths go back. Where none is found
+            # there, half of the pass's swaps go back a round, largest
+            # gain first.
+            if {[llength $failing]} {
+                set failing [lsort -real -decreasing -index 1 $failing]
+                set count [expr {$round >= 8 ? [llength $failing] : ([llength $failing] + 1) / 2}]
+                set names [lmap item [lrange $failing 0 [expr {$count - 1}]] { lindex $item 0 }]
+            } else {
+                set levels [expr {2 << $reach}]
+                incr reach
+                set names {}
+                if {$setup < $setup_target} {
+                    lappend names {*}[cells_beside_failing_paths max ss $setup_target $swapped $levels]
+                }
+                if {$hold < $hold_target} {
+                    lappend names {*}[cells_beside_failing_paths min ff $hold_target $swapped $levels]
+                }
+                if {[llength $names] == 0 && $levels >= 32} {
+                    set order [lsort -real -decreasing -index 1 [lmap {name record} $swapped { list $name [lindex $record 1] }]]
+                    set names [lmap item [lrange $order 0 [expr {([llength $order] - 1) / 2}]] { lindex $item 0 }]
+                }
+                if {$round == 16} { set names [dict keys $swapped] }
+            }
+            foreach name [lsort -unique $names] {
+                swap_master $name [lindex [dict get $swapped $name] 0]
+                dict unset swapped $name
+            }
         }
-        foreach name [lsort -unique $names] {
-            swap_master $name [lindex [dict get $swapped $name] 0]
-            dict unset swapped $name
-            incr undone
-        }
+        if {[dict size $swapped] <= $settled} break
     }
     if {[worst_slack -max -corner ss] < $setup_target || [worst_slack -min -corner ff] < $hold_target} {
         error "leakage: $label missed its timing targets after every round"
     }
-    dict set pass_counts $label [list $tried [llength $short] $undone [dict size $swapped]]
-    return [dict keys $swapped]
+    dict set pass_counts $label [list $tried [dict size $swapped]]
 }
 
 set pass_counts {}
@@ -322,8 +353,8 @@ dict for {name record} $candidates {
     dict set original $name [[lindex $record 0] getMaster]
 }
 set pass_start [clock seconds]
-set swapped_lvt [swap_pass "SLVT to LVT" SL L]
-set swapped_rvt [swap_pass "LVT to RVT" L R]
+swap_pass "SLVT to LVT" SL L
+swap_pass "LVT to RVT" L R
 puts "leakage: swaps took [expr {[clock seconds] - $pass_start}] s"
 
 # --------------------------------------------------------------------------
@@ -338,7 +369,7 @@ foreach inst [$block getInsts] {
         lappend moved $name
     }
 }
-if {[llength $moved] || [$block getInsts] eq "" || [llength [$block getInsts]] != [dict size $placed_before]} {
+if {[llength $moved] || [llength [$block getInsts]] != [dict size $placed_before]} {
     error "leakage: [llength $moved] instances moved or changed, first [lrange $moved 0 4]"
 }
 
@@ -357,8 +388,9 @@ if {[llength $rewired] || [llength [$block getNets]] != [dict size $wires_before
 # Timing on new extraction
 # --------------------------------------------------------------------------
 
-# The wires are extracted again, as the final stage will, and the targets
-# are checked once more on that extraction.
+# The wires are extracted again and the targets checked once more. The
+# final stage extracts after fill, which read 0.1 to 0.6 ps less setup
+# slack at SS and 0.04 ps less hold slack at FF on the 2.0 layout.
 extract_parasitics -for_timing
 write_spef $stem/leakage.spef
 read_parasitics $stem/leakage.spef
@@ -395,8 +427,9 @@ puts $out "# written by flow/v2/leakage.tcl from $::env(ROUTE_DB)"
 puts $out "# LEAKAGE_SLACK $swap_slack ps, LEAKAGE_FLOOR $floor ps"
 puts $out ""
 puts $out [format "%-28s %12s %12s" "" "before" "after"]
-puts $out [format "%-28s %12s %12s" "leakage at SS, mW" [milliwatts [lindex $leakage_before 0]] [milliwatts [lindex $leakage_after 0]]]
-puts $out [format "%-28s %12s %12s" "  of which macros, mW" [milliwatts [lindex $leakage_before 1]] [milliwatts [lindex $leakage_after 1]]]
+foreach label {"leakage at SS, mW" "  sequential" "  combinational" "  clock" "  macros"} before $leakage_before after $leakage_after {
+    puts $out [format "%-28s %12s %12s" $label [milliwatts $before] [milliwatts $after]]
+}
 puts $out [format "%-28s %12s %12s" "standard cells" [lindex $census_before 0] [lindex $census_after 0]]
 puts $out [format "%-28s %12s %12s" "SLVT cells" [lindex $census_before 1] [lindex $census_after 1]]
 puts $out [format "%-28s %12s %12s" "SLVT share, %" [share $census_before] [share $census_after]]
@@ -404,9 +437,9 @@ foreach label {"setup WNS SS, ps" "setup WNS FF, ps" "hold WNS SS, ps" "hold WNS
     puts $out [format "%-28s %12.1f %12.1f" $label $before $after]
 }
 puts $out ""
-puts $out [format "%-14s %8s %10s %10s %8s" "pass" "tried" "short" "undone" "kept"]
+puts $out [format "%-14s %8s %8s" "pass" "tried" "kept"]
 dict for {label counts} $pass_counts {
-    puts $out [format "%-14s %8d %10d %10d %8d" $label {*}$counts]
+    puts $out [format "%-14s %8d %8d" $label {*}$counts]
 }
 puts $out ""
 puts $out [format "%-14s %8s" "flavour change" "cells"]
@@ -416,7 +449,11 @@ foreach key [lsort [dict keys $changes]] {
 puts $out ""
 puts $out [format "%-36s %8s" "cells left as they are" "cells"]
 dict for {reason count} $kept { puts $out [format "%-36s %8d" $reason $count] }
-dict for {name reason} $refused { puts $out [format "%-36s %8s" "$name refused" ""]; puts $out "    $reason" }
+puts $out ""
+puts $out [format "%-24s %-24s %s" "refused swap from" "to" "reason"]
+dict for {name record} $refused {
+    puts $out [format "%-24s %-24s %s" $name {*}$record]
+}
 puts $out ""
 puts $out "[dict size $placed_before] instances, none moved; [dict size $wires_before] nets, wires unchanged"
 puts $out "run time [expr {[clock seconds] - $start}] s"

@@ -45,8 +45,10 @@ V2_MACRO_LEAD  := 55
 V2_MACRO_DELAY := 12
 
 # The ECO rounds' port buffers: an input port whose first loads are
-# buffers or scan flops keeps them as its buffer
-V2_PORT_LOADS  := ^(BUF|SDF|DFF)
+# buffers, delay cells or scan flops keeps them as its buffer. The
+# sign-off's electrical check took a delay cell as the port's buffer on
+# candidate v2_ports (13 of 13 items passed).
+V2_PORT_LOADS  := ^(BUF|SDF|DFF|HB)
 
 # The tree: stock, or htree (the planned H-tree at the hub, run tree-h)
 V2_TREE        := stock
@@ -57,7 +59,7 @@ LOCKUP_MARGIN  :=
 
 # Scan chains after the tree: by leaf as in release 1.0 (leaf), or with
 # each family of leaves together (family)
-CHAIN_ORDER    := leaf
+CHAIN_ORDER    := family
 
 V2_CTS_SETTINGS = $(CTS_SETTINGS) MACRO_CORNER=$(V2_MACRO_CORNER) MACRO_LEAD=$(V2_MACRO_LEAD) \
     MACRO_DELAY=$(V2_MACRO_DELAY) V2_TREE=$(V2_TREE) LOCKUP_MARGIN=$(LOCKUP_MARGIN) CHAIN_ORDER=$(CHAIN_ORDER) SCAN_FLOPS=$(V2_PLACE)/flops.tsv SCAN_PLAN=$(V2_FLOORPLAN)/plan.json \
@@ -207,10 +209,36 @@ $(V2_ECO)/eco.odb: $(V2_ECO)/done ;
 $(V2_ECO2)/eco.odb: $(V2_ECO2)/done ;
 
 # --------------------------------------------------------------------------
+# Leakage recovery on the routed database
+# --------------------------------------------------------------------------
+
+# Data-path cells go to the next higher threshold of the same footprint
+# where setup at SS keeps LEAKAGE_SLACK ps, and are put back until setup
+# stays above LEAKAGE_FLOOR ps (or its value before) and hold at FF is no
+# worse. No cell moves and no wire changes.
+LEAKAGE_SLACK  := 40
+LEAKAGE_FLOOR  := 15
+
+$(V2_LEAKAGE)/inputs.sha: $(V2_ECO2)/eco.odb flow/setup.tcl flow/v2/leakage.tcl flow/timing_report.tcl $(SDC_FILES) FORCE
+	$(call stamp, $(LEAKAGE_SLACK) $(LEAKAGE_FLOOR) $(CORNERS) $(FLOW_ENV) $(TOOL_VERSIONS))
+
+$(V2_LEAKAGE)/done: $(V2_LEAKAGE)/inputs.sha
+	@rm -f $@
+	@echo "v2 leakage: $(V2_LEAKAGE)/leakage.log"
+	@$(FLOW_ENV) CORNERS="$(CORNERS)" ROUTE_DB=$(V2_ECO2)/eco.odb LEAKAGE_DIR=$(V2_LEAKAGE) \
+	    LEAKAGE_SLACK=$(LEAKAGE_SLACK) LEAKAGE_FLOOR=$(LEAKAGE_FLOOR) \
+	    $(call layout,flow/v2/leakage.tcl,$(V2_LEAKAGE)/leakage.log) || $(call fail_log,$(V2_LEAKAGE)/leakage.log)
+	@touch $@
+
+v2-leakage: $(V2_LEAKAGE)/done
+
+$(V2_LEAKAGE)/eco.odb: $(V2_LEAKAGE)/done ;
+
+# --------------------------------------------------------------------------
 # Final views
 # --------------------------------------------------------------------------
 
-V2_FINAL_FROM ?= $(V2_ECO2)
+V2_FINAL_FROM ?= $(V2_LEAKAGE)
 
 $(V2_FINAL)/inputs.sha: $(V2_FINAL_FROM)/eco.odb $(V2_FINAL_SCRIPTS) $(SDC_FILES) FORCE
 	$(call stamp, $(FINAL_SETTINGS) $(CELL_GDS) $(MACROS) $(FLOW_ENV) $(TOOL_VERSIONS))
