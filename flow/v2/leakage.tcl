@@ -357,6 +357,28 @@ swap_pass "SLVT to LVT" SL L
 swap_pass "LVT to RVT" L R
 puts "leakage: swaps took [expr {[clock seconds] - $pass_start}] s"
 
+# A weaker cell can drive a long wire past its slew limit, which timing
+# alone misses (sign-off found 8 rebuffer outputs at up to 0.346 ns at SS
+# on the first 2.0 build). Swaps whose output slew passes LEAKAGE_SLEW ps,
+# the limit less the ECO rounds' margin, go back.
+for {set round 1} {$round <= 3} {incr round} {
+    set back {}
+    dict for {name master} $original {
+        set inst [lindex [dict get $candidates $name] 0]
+        if {[$inst getMaster] eq $master} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set slew [get_property [get_pins $name/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew > $::env(LEAKAGE_SLEW)} { lappend back $name }
+        }
+    }
+    puts "leakage: slew round $round, [llength [lsort -unique $back]] swaps over $::env(LEAKAGE_SLEW) ps go back"
+    if {![llength $back]} break
+    foreach name [lsort -unique $back] {
+        swap_master $name [dict get $original $name]
+    }
+}
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------

@@ -50,6 +50,13 @@ V2_MACRO_DELAY := 12
 # candidate v2_ports (13 of 13 items passed).
 V2_PORT_LOADS  := ^(BUF|SDF|DFF|HB)
 
+# Hold margin in ps, as in release 1.0. On this layout the sign-off read
+# hold at FF 3.2 ps below the flow (+6.8 ps, at a macro input). A margin
+# of 11.5 ps took 4,110 delay cells against 3,056 (1,881 of them on scan
+# steps), so it was not kept.
+V2_HOLD_MARGIN := 10
+V2_ROUTE_SETTINGS = $(ROUTE_SETTINGS) HOLD_MARGIN=$(V2_HOLD_MARGIN)
+
 # The tree: stock, or htree (the planned H-tree at the hub, run tree-h)
 V2_TREE        := stock
 
@@ -62,7 +69,7 @@ LOCKUP_MARGIN  :=
 CHAIN_ORDER    := family
 
 V2_CTS_SETTINGS = $(CTS_SETTINGS) MACRO_CORNER=$(V2_MACRO_CORNER) MACRO_LEAD=$(V2_MACRO_LEAD) \
-    MACRO_DELAY=$(V2_MACRO_DELAY) V2_TREE=$(V2_TREE) LOCKUP_MARGIN=$(LOCKUP_MARGIN) CHAIN_ORDER=$(CHAIN_ORDER) SCAN_FLOPS=$(V2_PLACE)/flops.tsv SCAN_PLAN=$(V2_FLOORPLAN)/plan.json \
+    MACRO_DELAY=$(V2_MACRO_DELAY) V2_TREE=$(V2_TREE) LOCKUP_MARGIN=$(LOCKUP_MARGIN) CHAIN_ORDER=$(CHAIN_ORDER) HOLD_MARGIN=$(V2_HOLD_MARGIN) SCAN_FLOPS=$(V2_PLACE)/flops.tsv SCAN_PLAN=$(V2_FLOORPLAN)/plan.json \
     SCAN_ORDER=$(V2_PLACE)/chains.tsv
 
 V2_FLOORPLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/units.py flow/setup.tcl flow/floorplan.tcl \
@@ -169,12 +176,12 @@ $(V2_CTS)/cts.odb $(V2_CTS)/chains.tsv: $(V2_CTS)/done ;
 # --------------------------------------------------------------------------
 
 $(V2_ROUTE)/inputs.sha: $(V2_CTS)/cts.odb $(V2_ROUTE_SCRIPTS) $(SDC_FILES) FORCE
-	$(call stamp, $(ROUTE_SETTINGS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(V2_ROUTE_SETTINGS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(V2_ROUTE)/done: $(V2_ROUTE)/inputs.sha
 	@rm -f $@
 	@echo "v2 routing: $(V2_ROUTE)/route.log"
-	@$(FLOW_ENV) $(ROUTE_SETTINGS) CTS_DB=$(V2_CTS)/cts.odb ROUTE_DIR=$(V2_ROUTE) \
+	@$(FLOW_ENV) $(V2_ROUTE_SETTINGS) CTS_DB=$(V2_CTS)/cts.odb ROUTE_DIR=$(V2_ROUTE) \
 	    $(call layout,flow/route.tcl,$(V2_ROUTE)/route.log) || $(call fail_log,$(V2_ROUTE)/route.log)
 	@touch $@
 
@@ -183,22 +190,22 @@ v2-route: $(V2_ROUTE)/done
 $(V2_ROUTE)/route.odb: $(V2_ROUTE)/done ;
 
 $(V2_ECO)/inputs.sha: $(V2_ROUTE)/route.odb $(V2_ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call stamp, $(ROUTE_SETTINGS) $(PORT_BUFFER) $(V2_PORT_LOADS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(V2_ROUTE_SETTINGS) $(PORT_BUFFER) $(V2_PORT_LOADS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(V2_ECO)/done: $(V2_ECO)/inputs.sha
 	@rm -f $@
 	@echo "v2 eco: $(V2_ECO)/eco.log"
-	@$(FLOW_ENV) $(ROUTE_SETTINGS) ROUTE_DB=$(V2_ROUTE)/route.odb ECO_DIR=$(V2_ECO) PORT_BUFFER=$(PORT_BUFFER) PORT_LOADS='$(V2_PORT_LOADS)' \
+	@$(FLOW_ENV) $(V2_ROUTE_SETTINGS) ROUTE_DB=$(V2_ROUTE)/route.odb ECO_DIR=$(V2_ECO) PORT_BUFFER=$(PORT_BUFFER) PORT_LOADS='$(V2_PORT_LOADS)' \
 	    $(call layout,flow/v2/eco.tcl,$(V2_ECO)/eco.log) || $(call fail_log,$(V2_ECO)/eco.log)
 	@touch $@
 
 $(V2_ECO2)/inputs.sha: $(V2_ECO)/eco.odb $(V2_ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call stamp, $(ROUTE_SETTINGS) $(PORT_BUFFER) $(V2_PORT_LOADS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(V2_ROUTE_SETTINGS) $(PORT_BUFFER) $(V2_PORT_LOADS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(V2_ECO2)/done: $(V2_ECO2)/inputs.sha
 	@rm -f $@
 	@echo "v2 eco2: $(V2_ECO2)/eco.log"
-	@$(FLOW_ENV) $(ROUTE_SETTINGS) ROUTE_DB=$(V2_ECO)/eco.odb ECO_DIR=$(V2_ECO2) PORT_BUFFER=$(PORT_BUFFER) PORT_LOADS='$(V2_PORT_LOADS)' \
+	@$(FLOW_ENV) $(V2_ROUTE_SETTINGS) ROUTE_DB=$(V2_ECO)/eco.odb ECO_DIR=$(V2_ECO2) PORT_BUFFER=$(PORT_BUFFER) PORT_LOADS='$(V2_PORT_LOADS)' \
 	    $(call layout,flow/v2/eco.tcl,$(V2_ECO2)/eco.log) || $(call fail_log,$(V2_ECO2)/eco.log)
 	@touch $@
 
@@ -215,18 +222,20 @@ $(V2_ECO2)/eco.odb: $(V2_ECO2)/done ;
 # Data-path cells go to the next higher threshold of the same footprint
 # where setup at SS keeps LEAKAGE_SLACK ps, and are put back until setup
 # stays above LEAKAGE_FLOOR ps (or its value before) and hold at FF is no
-# worse. No cell moves and no wire changes.
+# worse, and until no output slew passes LEAKAGE_SLEW ps (the 320 ps limit
+# less the ECO rounds' 10%). No cell moves and no wire changes.
 LEAKAGE_SLACK  := 40
 LEAKAGE_FLOOR  := 15
+LEAKAGE_SLEW   := 288
 
 $(V2_LEAKAGE)/inputs.sha: $(V2_ECO2)/eco.odb flow/setup.tcl flow/v2/leakage.tcl flow/timing_report.tcl $(SDC_FILES) FORCE
-	$(call stamp, $(LEAKAGE_SLACK) $(LEAKAGE_FLOOR) $(CORNERS) $(FLOW_ENV) $(TOOL_VERSIONS))
+	$(call stamp, $(LEAKAGE_SLACK) $(LEAKAGE_FLOOR) $(LEAKAGE_SLEW) $(CORNERS) $(FLOW_ENV) $(TOOL_VERSIONS))
 
 $(V2_LEAKAGE)/done: $(V2_LEAKAGE)/inputs.sha
 	@rm -f $@
 	@echo "v2 leakage: $(V2_LEAKAGE)/leakage.log"
 	@$(FLOW_ENV) CORNERS="$(CORNERS)" ROUTE_DB=$(V2_ECO2)/eco.odb LEAKAGE_DIR=$(V2_LEAKAGE) \
-	    LEAKAGE_SLACK=$(LEAKAGE_SLACK) LEAKAGE_FLOOR=$(LEAKAGE_FLOOR) \
+	    LEAKAGE_SLACK=$(LEAKAGE_SLACK) LEAKAGE_FLOOR=$(LEAKAGE_FLOOR) LEAKAGE_SLEW=$(LEAKAGE_SLEW) \
 	    $(call layout,flow/v2/leakage.tcl,$(V2_LEAKAGE)/leakage.log) || $(call fail_log,$(V2_LEAKAGE)/leakage.log)
 	@touch $@
 
