@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--routing-layers", required=True)
     parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--top-layer", type=int, default=7)
+    parser.add_argument("--spares", help="name prefix of spare cells, which are on no chain and no scan_en")
     args = parser.parse_args()
 
     report = Report()
@@ -312,7 +313,10 @@ def main():
                     todo.append(net_of.get((component, "Y")))
         return inputs, ports
 
-    scan_flops = {n for n, (m, _) in design.components.items() if m.startswith("SDF")}
+    def spare(name):
+        return bool(args.spares) and name.startswith(args.spares)
+
+    scan_flops = {n for n, (m, _) in design.components.items() if m.startswith("SDF") and not spare(n)}
     plain_flops = [n for n, (m, _) in design.components.items() if m.startswith("DFF")]
     report.check(not plain_flops, "every flop is a scan flop", f"{len(plain_flops)} plain, such as {plain_flops[:2]}")
 
@@ -400,7 +404,7 @@ def main():
                 todo.append((net_of.get((component, "Y")), inverted))
             elif pin == "A" and master.startswith("INV"):
                 todo.append((net_of.get((component, "Y")), not inverted))
-    gates = [n for n, (m, _) in design.components.items() if m.startswith("ICG")]
+    gates = [n for n, (m, _) in design.components.items() if m.startswith("ICG") and not spare(n)]
     off = [g for g in gates if not enabled.get(g)]
     report.check(gates and not off, f"all {len(gates)} clock gates enabled by scan_en",
                  f"{len(off)} not, such as {off[:2]}")

@@ -286,7 +286,7 @@ v2-pins: eco1
 v2-flow-check: v2-place
 	@$(PYTHON) flow/check_floorplan.py --def $(V2_PLACE)/placed.def --lef $(LEF_ALL) --plan $(V2_FLOORPLAN)/plan.json \
 	    --chains $(SCAN_CHAINS) --utilization $(UTILIZATION) --halo $(MACRO_HALO) \
-	    --routing-layers $(ROUTING_LAYERS) --clock-layers $(CLOCK_LAYERS)
+	    --routing-layers $(ROUTING_LAYERS) --clock-layers $(CLOCK_LAYERS) --spares spare_
 
 # Hold delay cells and lock-up latches by class
 v2-hold-classes: v2
