@@ -15,3 +15,4 @@ abstracts-2,final,-15.3,-65.9,10.1,0,0,,,2026-12-22,4d9266a+,modified
 release-2,final,-5.8,-12.6,10.1,0,0,18472,0.653,2026-12-22,de9b3b2,clean
 eco1-first,final,-5.9,-12.9,10.0,0,0,18481,0.653,2026-12-22,e663b2d,clean
 eco1,final,-5.8,-12.8,10.1,0,0,18482,0.653,2026-12-23,cdec1d5,clean
+v2,final,14.7,0.0,10.0,0,0,18417,0.652,2026-12-23,46e864d,clean
