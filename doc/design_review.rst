@@ -391,3 +391,77 @@ changes in the table. No simulation or model run was part of the review.
      - issue and dispatch assertions; bench runs directed (cases victim
        acks full and victim inv stall) and stress
 
+
+4. Review of the release 2.0 plan
+=================================
+
+Release 2.0 lays out the release 1.1 sources again with spare cells
+designed in. The findings below were raised on its plan, before the
+layout was built, and each names the run or check that covers it
+(``runs/v2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - R2-1
+     - The 1.0 and 1.1 stage stamps read the shared flow scripts,
+       ``flow/flow.mk``, ``eco/eco.mk`` and every ``constraints/*.sdc``,
+       so a 2.0 edit to one of them would change both release DEFs, whose
+       SHA-256 sums stood only shortened in the records.
+     - major
+     - The full sums of a clean build of 1c3e517 stand in
+       ``runs/release-2.def.sha256`` and ``runs/eco1.def.sha256``, and
+       ``make signoff`` compares the rebuilt DEFs with them. The 2.0
+       stages, settings and scripts stand in ``flow/v2`` with their own
+       build folder; no 1.0 or 1.1 stage input was edited.
+     - ``check-release-hashes`` in ``make signoff`` (both match);
+       ``refuse-release-hash`` fails it on a DEF with one cell flipped
+   * - R2-2
+     - Spares kept out of the bank channels leave the middle of the west
+       channel more than 30 um from any cluster, and that is the SEC-DED
+       and error logic that ECO 1 reached.
+     - moderate
+     - Two small clusters at each tile boundary of each channel, a
+       quarter of the channel's width in from its sides, away from the
+       read-path registers along the macros' pin edges; only the hub is
+       kept clear.
+     - ``check-spares`` on the final DEF: farthest row site by region,
+       26.8 to 27.7 um in the eight bank channels
+   * - R2-3
+     - An own H-tree balances only the gated nets that it is given, and
+       earlier tree trials showed skew at FF paid in hold cells.
+     - moderate
+     - The H-tree was built once at the tree stage and compared with the
+       stock tree; it lost on insertion, skew and hold cells, so the hold
+       work was done on the stock tree and the H-tree stays open.
+     - run tree-h (``runs/tree-h.rst``)
+   * - R2-4
+     - A lock-up latch replaces a scan-step delay cell about one for one,
+       and the port class is delay cells on zero-minimum-delay inputs, so
+       a goal on delay cells alone could be met only by not counting
+       latches.
+     - moderate
+     - The goal counts delay cells and latches together, by class before
+       and after. The port buffers ahead of delay cells go only after the
+       sign-off's electrical check accepts a delay cell as a port's
+       buffer.
+     - ``scripts/hold_classes.py`` on the final netlist; latch trials at
+       the tree stage; ``signoff run --only electrical`` on candidate
+       v2_ports (13 of 13 items pass)
+   * - R2-5
+     - Two whole sign-offs take about two hours in series and exceed the
+       machine's memory side by side, and spares, tree, three hold
+       classes, ``scan_en``, leakage and an SLVT trace with three
+       attempts each do not fit one plan.
+     - moderate
+     - The SLVT trace is left out and stays open; the H-tree is one
+       comparison; candidates are judged with ``--only slack,electrical``;
+       ``make signoff`` signs off 2.0 and hash-checks 1.0 and 1.1, and
+       ``make signoff-all`` runs all three sign-offs.
+     - release run times in ``runs/v2.rst``, section 7
