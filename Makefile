@@ -24,6 +24,8 @@ include tools/sim.mk
 -include $(wildcard tb/unit/*.mk)
 -include eco/eco.mk
 -include flow/v2/v2.mk
+-include eco/eco2/eco2.mk
+-include flow/eco2/eco2.mk
 
 clean:
 	rm -rf $(BUILD)/*
