@@ -279,12 +279,13 @@ refuse-view-pins:
 	$(call refused,view_pins,check-view-pins VIEW_LEF=$(REFUSAL_DIR)/view_pins/gaida_dnc.lef,missing from the view .1.: mc_cmd_valid)
 
 # --------------------------------------------------------------------------
-# Releases 1.0 and 1.1, built again
+# Releases 1.0, 1.1 and 2.0, built again
 # --------------------------------------------------------------------------
 
 # The routed DEFs of run release-2 (1.0) and run eco1 (1.1) from a clean
-# build of commit 1c3e517, by SHA-256, relative to the build folder
-RELEASE_SUMS  := runs/release-2.def.sha256 runs/eco1.def.sha256
+# build of commit 1c3e517, and of run v2 (2.0) from a clean build of commit
+# 46e864d, by SHA-256, relative to the build folder
+RELEASE_SUMS  := runs/release-2.def.sha256 runs/eco1.def.sha256 runs/v2.def.sha256
 HASH_BUILD    ?= $(or $(BUILD),build)
 
 .PHONY: check-release-hashes refuse-release-hash
@@ -298,8 +299,10 @@ check-release-hashes:
 # One cell of the 1.0 DEF flipped
 refuse-release-hash:
 	@rm -rf $(REFUSAL_DIR)/release_hash
-	@mkdir -p $(REFUSAL_DIR)/release_hash/flow/final $(REFUSAL_DIR)/release_hash/eco1/final
+	@mkdir -p $(REFUSAL_DIR)/release_hash/flow/final $(REFUSAL_DIR)/release_hash/eco1/final \
+	    $(REFUSAL_DIR)/release_hash/v2/final
 	@sed '0,/+ PLACED \(.*\) N ;/s//+ PLACED \1 FN ;/' $(HASH_BUILD)/flow/final/gaida_dnc.def \
 	    > $(REFUSAL_DIR)/release_hash/flow/final/gaida_dnc.def
 	@cp $(HASH_BUILD)/eco1/final/gaida_dnc.def $(REFUSAL_DIR)/release_hash/eco1/final/
+	@cp $(HASH_BUILD)/v2/final/gaida_dnc.def $(REFUSAL_DIR)/release_hash/v2/final/
 	$(call refused,release_hash,check-release-hashes HASH_BUILD=$(REFUSAL_DIR)/release_hash,flow/final/gaida_dnc.def: FAILED)
