@@ -30,6 +30,7 @@ parser.add_argument("--max-distance", type=float, default=30.0, help="um, Manhat
 parser.add_argument("--tie-fanout", type=int, default=16)
 parser.add_argument("--clock-tree", action="store_true",
                     help="flop CLK on a clock tree leaf net, not on the port net clk")
+parser.add_argument("--used", help="spares that an ECO uses, with the net of each pin taken (used_spares.tsv)")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -210,6 +211,19 @@ def net_statements(body, first, path):
     return nets
 
 
+def read_used(path):
+    """(cell, pin): net of each spare pin that an ECO connects."""
+    used = {}
+    for number, line in enumerate(read_text(path, "used spare list").split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise Unreadable(f"{path}:{number}: not cell, master, cluster, pin, net: {line!r}")
+        used[(fields[0], fields[3])] = fields[4].strip()
+    return used
+
+
 def read_def(path):
     text = read_text(path, "DEF")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -362,6 +376,8 @@ def check(masters, macros, regions, halo, row_height, spares, dbu, rows, compone
                 continue
             if FLOP_MASTER.match(master) and pin == "CLK":
                 continue
+            if (name, pin) in used:
+                continue
             inputs_checked += 1
             net = pin_net.get((name, pin))
             if net is None:
@@ -392,7 +408,7 @@ def check(masters, macros, regions, halo, row_height, spares, dbu, rows, compone
             others = [(i, p) for i, p in nets[net] if (i, p) != (tie, pin)]
             loads += len(others)
             for inst, other in others:
-                if inst not in spares:
+                if inst not in spares or (inst, other) in used:
                     fault("b", f"{tie}/{pin}: tie net {net} reaches {inst}/{other}, not a spare cell")
         if loads > args.tie_fanout:
             fault("b", f"{tie}: drives {loads} pins, more than {args.tie_fanout}")
@@ -412,6 +428,8 @@ def check(masters, macros, regions, halo, row_height, spares, dbu, rows, compone
             continue
         for pin, (pin_dir, use) in masters[master][3].items():
             if pin_dir not in ("OUTPUT", "INOUT") or use in ("POWER", "GROUND"):
+                continue
+            if (name, pin) in used:
                 continue
             outputs_checked += 1
             net = pin_net.get((name, pin))
@@ -537,6 +555,31 @@ def check(masters, macros, regions, halo, row_height, spares, dbu, rows, compone
         f"at most {moved:.1f} um from the planned centres")
     out()
 
+    # ---------------------------------------------------------------- (f)
+    if not used:
+        return
+    out("(f) spares that the ECO uses, connected as its mapping says")
+    used_rows = []
+    for (name, pin), net in sorted(used.items()):
+        found = pin_net.get((name, pin))
+        if name not in spares:
+            fault("f", f"{name}/{pin}: listed as used, not a planned spare")
+            verdict = "not a spare"
+        elif found is None:
+            fault("f", f"{name}/{pin}: on no net, the mapping says {net}")
+            verdict = "open"
+        elif found.replace("\\", "") != net.replace("\\", ""):
+            fault("f", f"{name}/{pin}: on net {found}, the mapping says {net}")
+            verdict = "other net"
+        else:
+            verdict = "as mapped"
+        used_rows.append((name, pin, net, verdict))
+    cells = sorted({name for name, _ in used})
+    table(("cells", "pins", "as mapped", "faults"),
+          [(len(cells), len(used_rows), sum(1 for row in used_rows if row[3] == "as mapped"),
+            len(faults.get("f", [])))], right=(0, 1, 2, 3))
+    out()
+
 
 # --------------------------------------------------------------------------
 # Run
@@ -546,7 +589,10 @@ out(f"Spare cell check, written by scripts/spare_check.py")
 out(f"DEF {args.def_file}")
 out(f"plan {args.spares}, floorplan {args.plan}, {'with' if args.clock_tree else 'without'} --clock-tree")
 out()
+used = {}
 try:
+    if args.used:
+        used = read_used(args.used)
     masters = read_lefs(args.lef)
     macros, regions, halo, row_height = read_plan(args.plan)
     spares = read_spares(args.spares)

@@ -8,6 +8,9 @@ SPARE_PLAN_JSON ?= $(BUILD)/v2/floorplan/plan.json
 SPARE_CHECK_DIR ?= $(BUILD)/v2/checks/spares
 SPARE_DISTANCE  ?= 30
 
+# An ECO's list of the spares that it uses, with their nets
+SPARE_USED      ?=
+
 .PHONY: check-spares refuse-spare-floating
 
 check-spares:
@@ -15,7 +18,8 @@ check-spares:
 	@test -f $(SPARE_DEF) || { echo "SPARES FAIL: no $(SPARE_DEF)"; exit 1; }
 	@echo "spares: $(SPARE_DEF) against $(SPARE_LIST), report in $(SPARE_CHECK_DIR)/spares.txt"
 	@$(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(CELL_LEF) --plan $(SPARE_PLAN_JSON) \
-	    --spares $(SPARE_LIST) --max-distance $(SPARE_DISTANCE) --clock-tree --report $(SPARE_CHECK_DIR)/spares.txt
+	    --spares $(SPARE_LIST) --max-distance $(SPARE_DISTANCE) --clock-tree $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	    --report $(SPARE_CHECK_DIR)/spares.txt
 
 # The first inverter of cluster main_0 loses its input
 SPARE_FLOAT_CELL ?= spare_main_0_0
