@@ -120,8 +120,7 @@ release: meco v2
 	signoff run $(SIGNOFF_ECO2) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/release
 	$(MAKE) --no-print-directory views e2 e3 drawing RUN_NAME=eco2 VIEWS_FROM=$(MECO_FINAL) CHECK_FINAL=$(MECO_FINAL) \
 	    CHECK_BUILD=$(MECO_BUILD)/checks
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(V2_FINAL) VIEWS_DIR=$(V2_BUILD)/views VIEW_CORNERS=ss \
-	    CHECK_BUILD=$(V2_BUILD)/checks
+	$(MAKE) --no-print-directory $(V2_BUILD)/views/gaida_dnc.lef
 	$(PYTHON) flow/eco2/lef_pins.py --old $(V2_BUILD)/views/gaida_dnc.lef --new $(BUILD)/views/gaida_dnc.lef \
 	    --report $(MECO_BUILD)/checks/lef_pins.txt
 

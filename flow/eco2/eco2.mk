@@ -153,13 +153,14 @@ meco: meco-final
 # Checks
 # --------------------------------------------------------------------------
 
-.PHONY: meco-pins meco-checks meco-paths meco-spares
+.PHONY: meco-pins meco-checks meco-paths meco-spares meco-refusals
 
 # Nets whose pin lists differ between the release 2.0 DEF and the ECO 2 DEF,
 # the bound of the sign-off's nets_rerouted
 meco-pins: meco
 	@mkdir -p $(MECO_BUILD)/checks
-	@$(PYTHON) flow/eco2/pin_changes.py --start $(V2_DEF) --final $(MECO_DEF) --report $(MECO_BUILD)/checks/pin_changes.txt
+	@$(PYTHON) flow/eco2/pin_changes.py --start $(V2_DEF) --final $(MECO_DEF) --report $(MECO_BUILD)/checks/pin_changes.txt \
+	    --goal $(SIGNOFF_ECO2)
 
 # The spare check with ECO 2's used spares
 meco-spares: meco
@@ -185,4 +186,32 @@ meco-checks: meco meco-src meco-synth
 	@$(MAKE) --no-print-directory -C $(MECO_SRC) checks BUILD=$(MECO_WORK) THREADS=$(THREADS) RUN_NAME=eco2 \
 	    CHECK_BUILD=$(abspath $(MECO_BUILD))/checks CHECK_FINAL=$(abspath $(MECO_FINAL)) \
 	    CHECK_CHAINS=$(abspath $(V2_CTS))/chains.tsv EQUIV_NETLIST=$(abspath $(MECO_FINAL))/gaida_dnc.v
-	@$(MAKE) --no-print-directory meco-spares meco-pins meco-paths
+	@$(MAKE) --no-print-directory meco-spares meco-pins meco-paths meco-refusals
+
+# Each of ECO 2's own checks seen to fail on a bad input: an unused spare's
+# input floating, one more load on a net that the ECO leaves alone, and one
+# pin shape moved in the LEF
+MECO_REFUSALS := $(MECO_BUILD)/checks/refusals
+
+meco-refusals: meco
+	@$(MAKE) --no-print-directory refuse-spare-floating SPARE_DEF=$(MECO_DEF) SPARE_USED=$(MECO_MAP)/used_spares.tsv \
+	    REFUSAL_DIR=$(MECO_REFUSALS)
+	@mkdir -p $(MECO_REFUSALS)
+	@sed '/^NETS /,/^END NETS/s/^\(    - _00001_ .*\) + USE SIGNAL/\1 ( spare_main_15_21 A ) + USE SIGNAL/' \
+	    $(MECO_DEF) > $(MECO_REFUSALS)/extra_load.def
+	@if $(PYTHON) flow/eco2/pin_changes.py --start $(V2_DEF) --final $(MECO_REFUSALS)/extra_load.def \
+	    --report $(MECO_REFUSALS)/pin_changes.txt --goal $(SIGNOFF_ECO2) > $(MECO_REFUSALS)/pin_changes.log 2>&1; then \
+	  cat $(MECO_REFUSALS)/pin_changes.log; echo "REFUSAL MISSING: pin_changes passed"; exit 1; fi
+	@grep "PIN CHANGES FAIL" $(MECO_REFUSALS)/pin_changes.log && echo "refused: pin_changes"
+	@$(MAKE) --no-print-directory $(V2_BUILD)/views/gaida_dnc.lef
+	@awk 'done == 0 && /^ *RECT / { $$2 = $$2 + 0.036; done = 1 } { print }' $(V2_BUILD)/views/gaida_dnc.lef \
+	    > $(MECO_REFUSALS)/moved_pin.lef
+	@if $(PYTHON) flow/eco2/lef_pins.py --old $(V2_BUILD)/views/gaida_dnc.lef --new $(MECO_REFUSALS)/moved_pin.lef \
+	    --report $(MECO_REFUSALS)/lef_pins.txt > $(MECO_REFUSALS)/lef_pins.log 2>&1; then \
+	  cat $(MECO_REFUSALS)/lef_pins.log; echo "REFUSAL MISSING: lef_pins passed"; exit 1; fi
+	@grep "shapes differs" $(MECO_REFUSALS)/lef_pins.log && echo "refused: lef_pins"
+
+# Release 2.0's LEF abstract, against which 2.1's is compared pin by pin
+$(V2_BUILD)/views/gaida_dnc.lef: $(V2_FINAL)/done
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(V2_FINAL) VIEWS_DIR=$(V2_BUILD)/views VIEW_CORNERS=ss \
+	    CHECK_BUILD=$(V2_BUILD)/checks

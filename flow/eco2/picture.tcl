@@ -39,13 +39,13 @@ proc draw_picture {} {
     foreach layer {M2 M3 M4 M5} {
         gui::set_display_controls "Layers/$layer" visible true
     }
-    foreach name $::names {
-        select -type Inst -name $name -highlight 0
-    }
     foreach net [$::block getNets] {
         if {[string match eco2_* [$net getName]]} {
             select -type Net -name [$net getName] -highlight 1
         }
+    }
+    foreach name $::names {
+        select -type Inst -name $name -highlight 3
     }
     save_image -area $::area -resolution 0.1 $::env(PICTURE_PNG)
 }

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--goal", help="a sign-off configuration whose nets_rerouted bound must equal the count")
     args = parser.parse_args()
 
     start, final = net_pins(args.start), net_pins(args.final)
@@ -64,6 +65,16 @@ def main():
             for net in nets:
                 out.write(f"{group}\t{net}\n")
     print(f"pin changes: {total} nets ({', '.join(f'{g} {len(n)}' for g, n in groups.items())})")
+    if args.goal:
+        text = open(args.goal).read()
+        bound = re.search(r'figure\s*=\s*"nets_rerouted"\s*\nmax\s*=\s*(\d+)', text)
+        if not bound:
+            print(f"PIN CHANGES FAIL: no nets_rerouted bound in {args.goal}")
+            return 1
+        if int(bound.group(1)) != total:
+            print(f"PIN CHANGES FAIL: {args.goal} bounds nets_rerouted at {bound.group(1)}, the DEFs differ in {total}")
+            return 1
+        print(f"PIN CHANGES PASS: {total} nets, the bound of {args.goal}")
     return 0
 
 
