@@ -465,3 +465,99 @@ layout was built, and each names the run or check that covers it
        ``make signoff`` signs off 2.0 and hash-checks 1.0 and 1.1, and
        ``make signoff-all`` runs all three sign-offs.
      - release run times in ``runs/v2.rst``, section 7
+
+5. Review of the release 2.1 plan
+=================================
+
+Release 2.1 makes ECO 2 in metal only on the release 2.0 layout, so that
+``ERR_LOG.more`` records an error lost in the cycle of the logged one. The
+findings below were raised on its plan, and each names the run or check
+that covers it (``runs/eco2.rst``, ``runs/eco2-bench-cases.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - R21-1
+     - ECO 1's case ``err_log two banks`` poisons both ways of bank 5 and
+       takes ``more`` 0 as proof that the two reports met in one cycle.
+       From 2.1 bank 5's two ways set ``more`` alone, so the case fails,
+       and a design with only the both-ways term would pass it.
+     - major
+     - The case is rewritten in ECO 2's bench patch: one way of bank 5,
+       the meeting gap found where the logged bank turns, ``more`` 1
+       required there, and a failure if the log never turns.
+     - the rewritten case fails on the 2.0 RTL (gap 5, the log turned
+       with more clear) and on the fault copy that keeps only the
+       both-ways term
+   * - R21-2
+     - The guard case (one error alone leaves ``more`` 0) gives the same
+       result on 2.0 and 2.1, so it cannot be seen to fail on 2.0.
+     - minor
+     - Named a guard, and seen to fail on a copy that sets ``more`` on
+       every first error.
+     - fault ``eco2_more_first.patch`` (``[[fault]]`` of
+       gaida_dnc_eco2)
+   * - R21-3
+     - The clearing-write and three-bank cases fail on 2.0 for any two
+       reports in one cycle, whether or not a step met the write's cycle
+       or three banks met; only the project's bench binds the probe that
+       shows it.
+     - major
+     - Where the probe is bound, the cases also fail unless it saw three
+       banks in one cycle and two banks in the clearing cycle; the record
+       says what sign-off's bench cannot see.
+     - faults ``eco2_more_clear_cycle.patch`` and
+       ``eco2_more_two_only.patch``; a scratch bench that steps past the
+       meeting cycle passes without the probe and fails with it
+   * - R21-4
+     - Tying the inputs of cells that the patch frees needs tie pins that
+       the clusters lack, and the spare check faults a tie that reaches a
+       non-spare cell.
+     - moderate
+     - A freed cell keeps its inputs on their nets and only its output is
+       cut. ECO 2 frees no cell: the register's old D net stays and feeds
+       the last spare gate.
+     - the spare check with ECO 2's list of used spares; it still fails
+       on an unused spare's floating input
+   * - R21-5
+     - A ``nets_rerouted`` goal equal to the cone's own nets fails the
+       frozen check, since every spare input taken leaves its cluster's
+       tie net.
+     - moderate
+     - The goal is the count of nets whose pin lists differ between the
+       v2 DEF and the ECO 2 DEF, from ``flow/eco2/pin_changes.py``, with
+       the derivation in the goal's reason.
+     - the frozen check's ``nets_rerouted`` against 60 (26 new, 16 tie
+       nets, 18 nets that gain a load)
+   * - R21-6
+     - The 1.0 flow already defines ``make eco2``, ``ECO2_DIR`` and
+       ``ECO2_DB``, and flow/v2 has ``v2-eco2``, so an include on ECO 1's
+       pattern would redirect the 1.0 recipes.
+     - major
+     - ECO 2's targets and variables take the prefix ``meco``, which
+       neither file uses; those of 1.0 and 2.0 stay untouched.
+     - the three release hashes in ``make signoff``
+   * - R21-7
+     - An existing net that the patch changes is routed again, so one with
+       M6 or M7 wires changes those masks.
+     - major
+     - Each changed net is listed with its layers before routing, and the
+       mapping takes leaves from local nets. Bank 6's ``unc_event``
+       reaches only the flop's output, whose tap cost the bank's error
+       counter 35 ps and left it at -14.3 ps, and net10585, which runs on
+       M6 and M7; M6, M7, V5 and V6 are released for net10585 by name.
+     - the frozen check with layers M8, M9 and V7 to V9; the list of
+       changed nets with their layers in ``runs/eco2.rst``
+   * - R21-8
+     - The sign-off's mutants are drawn over the whole RTL and seldom land
+       in the changed lines, and its bench binds no probe.
+     - moderate
+     - The scratch copies of R21-1 to R21-3 stand as ``[[fault]]``
+       entries of gaida_dnc_eco2, which the faults check plants and runs.
+     - the faults check of gaida_dnc_eco2

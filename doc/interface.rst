@@ -200,7 +200,8 @@ STATUS      0       core ready (reset and initial walk done)
 NODE_ID     3:0     this node's x; 7:4 y; 9:8 port
 ERR_LOG     31      valid: an uncorrectable error was logged since reset or the
                     last clear
-            30      more: a further uncorrectable error came while valid was 1
+            30      more: an uncorrectable error other than the logged one came
+                    while valid was 1, or from release 2.1 in the same cycle
             12:9    bank of the first uncorrectable error
             8:1     set of the first uncorrectable error
             0       way of the first uncorrectable error
@@ -210,19 +211,28 @@ BAD_MSG     15:0    dropped messages except those dropped at offset 6, saturatin
 
 ERR_LOG keeps the first uncorrectable error until software clears it.
 While valid is 0, an uncorrectable error logs its bank, set and way and
-sets valid. While valid is 1, these fields hold, and every further
-uncorrectable error sets more. Where banks report in the same cycle, the
-highest bank is logged, and a bank with both ways uncorrectable reports
-way 1. A write to ERR_LOG answers OKAY and clears valid and more, whatever
-its data. An uncorrectable error in the cycle of the clearing write is
-logged as a new first error, with valid 1 and more 0. After a clear with
-no new error, bank, set and way keep their old values and are read only
-with valid set. Bits 29:13 read as zero.
+sets valid. While valid is 1, these fields hold. Where banks report in the
+same cycle, the highest bank is logged, and a bank with both ways
+uncorrectable reports way 1. Every uncorrectable error that is not the
+logged one sets more: a further error while valid is 1, a second or
+further bank that reports in the same cycle as the logged one, and the
+other way of a bank whose two ways are both uncorrectable in one access.
+A single error while valid is 0 therefore gives valid 1 and more 0. A
+write to ERR_LOG answers OKAY and clears valid and more, whatever its
+data. Uncorrectable errors in the cycle of the clearing write are logged
+as a new first error: one error gives valid 1 and more 0, two or more give
+valid 1 and more 1. After a clear with no new error, bank, set and way
+keep their old values and are read only with valid set. Bits 29:13 read
+as zero.
 
-This is the behaviour of release 1.1. In release 1.0, ERR_LOG holds the
-last uncorrectable error in bits 31 and 12:0, bit 30 reads as zero, a
-write answers ERROR and changes nothing, and only a core reset clears the
-log.
+This is the behaviour of release 2.1. In releases 1.1 and 2.0, more is set
+only by an error that comes while valid is 1, so two errors that reach the
+log in one cycle while valid is 0 (two banks, or both ways of one bank)
+give valid 1 and more 0, and the one not logged shows only in its bank's
+counter. Release 2.1 sets more for them, so that software can tell that an
+error went unlogged. In release 1.0, ERR_LOG holds the last uncorrectable
+error in bits 31 and 12:0, bit 30 reads as zero, a write answers ERROR and
+changes nothing, and only a core reset clears the log.
 
 The error counters are 16-bit and saturating. A write to either counter
 of a bank clears both of that bank's counters, and an error in the same

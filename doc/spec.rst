@@ -648,8 +648,10 @@ misses a pending write. Each uncorrectable way is counted, so a counter
 can rise by two in one cycle, and the bank reports the set and its last
 uncorrectable way to ``ERR_LOG`` (Gaida-DNC Interface, table 4.2). From
 release 1.1, ``ERR_LOG`` keeps the first error until a write clears it
-and flags later ones in its ``more`` bit; in release 1.0 it holds the
-last error and cannot be cleared. The bank never writes an uncorrectable way by a
+and flags later ones in its ``more`` bit; from release 2.1 ``more`` also
+flags errors of the logged one's cycle (a lower bank, or the other way of
+the same bank), which each bank passes on as ``unc_both``. In release 1.0
+the log holds the last error and cannot be cleared. The bank never writes an uncorrectable way by a
 masked update, and keeps it poisoned; only a full write clears it. Each
 bank has a 16-bit saturating counter of corrected and one of
 uncorrectable errors.
@@ -1614,6 +1616,50 @@ records the cycles of clearing writes and error reports, so that the
 clear cycle case can tell the outcomes apart. Sign-off's bench and mutant
 runs do not bind the probe, so a change that drops an error in the
 clearing cycle passes those runs, while the project's bench catches it.
-Two errors that reach the log in the same cycle while ``valid`` is 0 leave
-``more`` at 0, as the interface text gives it, so the lower bank's error
-is seen only in its counter.
+In release 1.1, two errors that reach the log in the same cycle while
+``valid`` is 0 leave ``more`` at 0, so the lower bank's error is seen
+only in its counter. Release 2.1 changes that (section 17.6).
+
+17.6 Release 2.1 cases
+----------------------
+
+Release 2.1 sets ``more`` for every uncorrectable error that is not the
+logged one, those of the logged one's cycle included (Gaida-DNC
+Interface, table 4.2). Its RTL, model, bench and unit-bench patches (ECO
+2) apply after those of ECO 1, and the release 1.0 bench and ECO 1's
+bench patches stay as they are. The model patch adds a test handler that
+reads two banks in one bundle, so that two and three banks can report in
+one cycle. Table 17.10 lists the new cases of the ``directed`` run, and
+the rewritten ``err_log two banks``. Each new case except the guard was
+seen to fail on the release 2.0 RTL, and the guard was seen to fail on a
+copy that sets ``more`` on every first error. With the patches the
+``directed`` run takes 153,967 cycles.
+
+=========================  ==================================================
+Case                       What it checks
+=========================  ==================================================
+err_log one error          guard: one error with the log clear gives valid 1
+                           and more 0 with the exact place
+err_log two banks          one poisoned way in bank 5 and a GETS of bank 2,
+                           gaps 1 to 9: the log turns once from bank 2 to bank
+                           5, and more is set at the turn
+err_log two banks at once  two banks in one bundle with the log clear: valid,
+                           more, the higher bank
+err_log both ways          both ways of one set poisoned, log clear: valid,
+                           more, way 1
+err_log three banks        the two-bank bundle and a GETS of a third bank,
+                           gaps 3 to 11: more set where the log turns
+err_log clear two banks    two banks released step by step against a clearing
+                           write: clear before it, and from its cycle on the
+                           higher bank with more set
+=========================  ==================================================
+
+Release 1.1's ``err_log two banks`` poisoned both ways of bank 5 and took
+``more`` 0 as its proof that the two reports met in one cycle. From 2.1
+those two ways set ``more`` by themselves, so the case now poisons one way
+and finds the meeting gap from the turn of the logged bank. Where the
+project's bench binds its log probe, the three-bank and clearing-write
+cases also fail unless the probe saw three banks report in one cycle and
+two banks meet the clearing write's cycle. Sign-off's bench binds no
+probe, so it cannot tell that a turn or a kept step came from reports
+that met in one cycle.

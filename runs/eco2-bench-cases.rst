@@ -127,13 +127,15 @@ for each of the five cases.
 3. Fault copies
 ---------------
 
-Three copies of the patched ``rtl/cfg_regs.sv`` stand as fault patches
+Four copies of the patched ``rtl/cfg_regs.sv`` stand as fault patches
 in ``tests/faults``. Each, applied with ``patch -p1`` in the project,
 adds ``eco/eco2/90-NAME.patch``, which ``make meco-src`` applies last.
 Each was run in a clone of the repository with its own build folder, by
 ``make meco-bench-noprobe`` (the bench as sign-off builds it, without
 ``gaida_dnc_probes.sv``) and by ``make meco-bench``. Both caught every
-fault with the same first line, shown in table 3.
+fault with the same first line, shown in table 3. The fourth copy, which
+keeps only the both-ways term, was run by ``make meco-bench-noprobe``
+only.
 
 ===============================  =============  ================================================
 Fault patch                      Runs failed    First failing line
@@ -148,6 +150,12 @@ eco2_more_first.patch: more set  directed,      ERROR cycle 25156 (case 40 doubl
 by every error, the first one    reset_core     case 40 double no hit   : AHB read 0x0004000c =
 included                                        0xc0000414, expected 0x80000414 under mask
                                                 0xffffffff
+eco2_more_both_only.patch: more  directed       ERROR cycle 145827 (case 14 err_log_dual): case 14
+set by a bank's two ways only,                  err_log_dual: AHB read 0x0004000c = 0x80000cb6,
+not by a second bank                            expected 0xc0000cb6 under mask 0xffffffff; the
+                                                rewritten two-bank case fails too: gap 5:
+                                                ERR_LOG 0x80000be4, the log turned with more
+                                                clear, so one cycle's second report was lost
 ===============================  =============  ================================================
 
 The third fault stops ``directed`` at 12 errors in case 49, before the
@@ -195,16 +203,16 @@ Run                             ECO 1            ECO 2
 ==============================  ===============  ===============
 
 ``make meco-unit`` runs the directory and periphery unit benches in the
-copy. The seven directory benches and the periphery lint pass, and so
-do four of the five periphery benches. ``periph_cfg_tb`` fails::
+copy. Before ``eco/eco2/04-unit.patch``, ``periph_cfg_tb`` failed::
 
   ERROR 379000: ERR_LOG: read X0000f5b from 0004000c, expected 80000f5b
 
-The bench leaves the new input ``unc_both`` of ``cfg_regs`` unconnected,
-so ``more`` becomes unknown. With the port tied to 0 in a scratch copy of
-the bench it passes, so it breaks only because of the new port. The unit
-benches in ``tb/unit`` are locked and were not changed. ``dir_bank_tb``
-leaves the new output open and does not check it.
+The bench left the new input ``unc_both`` of ``cfg_regs`` unconnected, so
+``more`` became unknown. The unit-bench patch ties it low in the copy (the
+bench plants single errors only), and the locked bench in ``tb/unit``
+stays as it is. With it, the seven directory benches, the periphery lint
+and the five periphery benches pass. ``dir_bank_tb`` leaves the new
+output open and does not check it.
 
 5. Not checked
 --------------

@@ -108,7 +108,7 @@ south
 The check was seen to fail once: ``make refuse-spare-floating`` takes
 one spare inverter's input off its tie in a copy of the DEF, and the
 check fails naming that pin. ``runs/v2-spares.png`` shows the layout with
-the spares highlighted, and the Gaida-DNC Integration Notes, section 9,
+the spares highlighted, and the Gaida-DNC Integration Notes, section 10.5,
 list the clusters and the way a later ECO uses them.
 
 .. image:: v2-spares.png
