@@ -21,6 +21,11 @@ MECO_LAYERS    := M2-M5
 
 .PHONY: meco-cones meco-map meco-edit meco-route meco-final meco
 
+# Files of run v2 that ECO 2 reads and flow/v2/v2.mk names no rule for, so
+# that make meco also builds v2 when it runs first (as in CI)
+$(V2_FINAL)/gaida_dnc.odb $(V2_FINAL)/gaida_dnc.spef: $(V2_FINAL)/done ;
+$(V2_PLACE)/spares.tsv: $(V2_PLACE)/global.done ;
+
 # --------------------------------------------------------------------------
 # Changed cones: the patched synthesis against the release 1.1 synthesis
 # --------------------------------------------------------------------------
