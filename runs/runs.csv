@@ -16,3 +16,7 @@ release-2,final,-5.8,-12.6,10.1,0,0,18472,0.653,2026-12-22,de9b3b2,clean
 eco1-first,final,-5.9,-12.9,10.0,0,0,18481,0.653,2026-12-22,e663b2d,clean
 eco1,final,-5.8,-12.8,10.1,0,0,18482,0.653,2026-12-23,cdec1d5,clean
 v2,final,14.7,0.0,10.0,0,0,18417,0.652,2026-12-23,46e864d,clean
+eco2-t1,final,-47.9,-290.2,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
+eco2-t2,final,-17.7,-131.8,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
+eco2-t3,final,-34.4,-139.3,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
+eco2,final,5.8,0.0,10.0,0,0,18417,0.652,2026-12-23,8a428e6,clean

@@ -29,6 +29,21 @@ gaida_dnc_eco1,setup_slack_ns,0.02926
 gaida_dnc_eco1,synth_cells,92805
 gaida_dnc_eco1,timed_endpoints,113936
 gaida_dnc_eco1,wire_length_um,1.08791e+06
+gaida_dnc_eco2,bench_cycles,12856
+gaida_dnc_eco2,bench_request_interval,1.894
+gaida_dnc_eco2,cell_area_um2,18417.4
+gaida_dnc_eco2,core_area_um2,53539.3
+gaida_dnc_eco2,die_area_um2,55565.1
+gaida_dnc_eco2,excepted_endpoints,384
+gaida_dnc_eco2,exceptions,10
+gaida_dnc_eco2,hold_slack_ns,0.006837
+gaida_dnc_eco2,max_delays_ns,10.8333
+gaida_dnc_eco2,period_ns,0.8333
+gaida_dnc_eco2,power_mw,181.044
+gaida_dnc_eco2,setup_slack_ns,0.021125
+gaida_dnc_eco2,synth_cells,92834
+gaida_dnc_eco2,timed_endpoints,113940
+gaida_dnc_eco2,wire_length_um,1.09067e+06
 gaida_dnc_v2,bench_cycles,12856
 gaida_dnc_v2,bench_request_interval,1.894
 gaida_dnc_v2,cell_area_um2,18417.4
