@@ -25,8 +25,9 @@ empty home folder and an empty build folder: ``make signoff THREADS=4
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` built the 1.0, 1.1, 2.0 and 2.1
 layouts, compared the three release DEFs with their hashes and ran the
 whole sign-off of gaida_dnc_eco2 and the project's own checks, all
-passing (4,913 s), and ``make release`` then ran on the same build
-(``runs/eco2-signoff.txt``). The ECO's DEF has SHA-256
+passing (4,913 s), and ``make release`` on the same build gave SIGNOFF
+PASS (30 checks), VIEW PINS PASS and the LEF equal to 2.0's pin by pin
+(1,513 pins), in 3,435 s (``runs/eco2-signoff.txt``). The ECO's DEF has SHA-256
 baed7425...7f49e604 in both the clean build and the working tree's, whose
 earlier sign-off gave the same figures and failed only its record check,
 for want of a row in ``runs/signoff.csv``.
