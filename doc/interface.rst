@@ -48,13 +48,14 @@ Port                  Dir   Width  Function
 ====================  ====  =====  ===========================================
 mesh_rx_hdr_valid     in    1      a header is on mesh_rx_hdr
 mesh_rx_hdr           in    128    header flit
-mesh_rx_hdr_credit    out   2      one pulse per freed header entry, per class
+mesh_rx_hdr_credit    out   2      one pulse per freed header entry, bit k for class k
 mesh_rx_dat_valid     in    1      a data flit is on mesh_rx_dat
 mesh_rx_dat           in    256    data flit
 mesh_rx_dat_credit    out   1      one pulse per freed data entry
 mesh_tx_hdr_valid     out   1      a header is on mesh_tx_hdr
 mesh_tx_hdr           out   128    header flit
-mesh_tx_hdr_credit    in    2      one pulse per freed entry at the mesh stop, per class
+mesh_tx_hdr_credit    in    2      one pulse per freed entry at the mesh stop, bit k for
+                                   class k
 mesh_tx_dat_valid     out   1      a data flit is on mesh_tx_dat
 mesh_tx_dat           out   256    data flit
 mesh_tx_dat_credit    in    1      one pulse per freed data entry at the mesh stop
@@ -67,7 +68,8 @@ the mesh stop must give the node at least four header credits of each
 class and eight data credits, because the credit loop takes about six
 cycles and the sustained rate sends a line every two cycles. A header may be sent
 only with a credit of its class (``msg_type[7]``). Data flits follow their
-headers in header order, two per line, low half first.
+headers in header order, two per line, low half first. A data flit may
+come in its header's cycle or later, never before it.
 
 2.3 Memory controller
 ---------------------
@@ -171,20 +173,23 @@ Bits    Field
 10      allocate a line buffer (GETS and GETM)
 11      no prefetch: start at offset 0 without reading the directory
 19:12   drop: bit 12 + k set drops a message that finds start offset k,
-        without starting a handler, and counts it in BAD_MSG unless k is 6
+        without starting a handler, and counts it in BAD_MSG unless k is 6;
+        these bits apply only to an entry with prefetch (bit 11 clear)
 31:20   zero
 ======  ==============================================================
 
-A microcode bundle is written by four word writes. Words 0, 1 and 2 are
-staged, and the write of word 3 writes the whole bundle. A read returns
-the stored word, not the staged one.
+A microcode bundle is written by four word writes, and word k holds bundle
+bits 32k+31:32k. Words 0, 1 and 2 are staged, and the write of word 3
+writes the whole bundle. A read returns the stored word, not the staged
+one.
 
 A raw directory write stages word 0 and writes the 64-bit stored word
 unchanged with word 1, so a test can plant check-bit errors. A raw read
-returns the stored word without correction. A corrected entry read
-returns the entry's bits 31:0 in word 0 and, in word 1, bits 55:32 in
-bits 23:0 and the flags in bits 31:24: bit 24 corrected, bit 25
-uncorrectable. A write to the entry window stages word 0 and writes the
+returns the stored word without correction. A corrected entry read returns
+the entry's bits 31:0 in word 0 and, in word 1, bits 55:32 in bits 23:0
+and the flags in bits 31:24: bit 24 corrected, bit 25 uncorrectable. The
+word is decoded by the configuration port, and nothing is counted, written
+back or logged. A write to the entry window stages word 0 and writes the
 entry with word 1 (bits 23:0 give entry bits 55:32) as a full write, with
 fresh check bits.
 
@@ -193,10 +198,12 @@ Table 4.2 gives the control and status registers.
 ==========  ======  ============================================================
 Register    Bits    Content
 ==========  ======  ============================================================
-CTRL        0       stop: dispatch starts no new handler
+CTRL        0       stop: dispatch takes no new message; the messages that it
+                    holds still start
 STATUS      0       core ready (reset and initial walk done)
             1       every context idle
-            2       dispatch idle (stopped or nothing queued)
+            2       dispatch idle: no message held in dispatch, and CTRL.stop
+                    set or both receive queues empty
 NODE_ID     3:0     this node's x; 7:4 y; 9:8 port
 ERR_LOG     31      valid: an uncorrectable error was logged since reset or the
                     last clear
@@ -270,7 +277,8 @@ AHB jump-table write during         The entry changes between two dispatches; ea
 traffic                             either the old or the new entry in full.
 AHB microcode write during traffic  Written between two fetches. A bundle that a context can
                                     reach may be written only while CTRL.stop is set and
-                                    STATUS shows every context idle. The node does not check
+                                    STATUS shows every context idle and dispatch idle
+                                    (bits 1 and 2). The node does not check
                                     a written handler against the closing rules of
                                     Specification section 5.4, so an image that breaks them
                                     can hold a response behind class-0 traffic.

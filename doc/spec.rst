@@ -111,7 +111,8 @@ req_y        61:58     original requester, y
 req_port     57:56     original requester, port
 req_txn      55:48     original requester's tracking number
 ack_count    47:40     invalidation acknowledgements to expect
-reserved     39:0      zero when sent, ignored when received
+reserved     39:0      zero when sent, ignored when received; HL reads them
+                       as zero
 ===========  ========  =====================================================
 
 Cores sit at mesh stops with x 0 to 7 and y 0 to 3, three per stop on
@@ -179,8 +180,7 @@ four sequential bundles before the next. Table 4.1 lists the offsets.
 ======  =================================================================
 Offset  Prefetched result
 ======  =================================================================
-0       miss with an invalid way free, a hit on an invalid entry, or no
-        prefetch for this opcode
+0       miss with an invalid way free, or no prefetch for this opcode
 1       hit, shared
 2       hit, owned
 3       hit, busy
@@ -392,7 +392,8 @@ Op    Name    Action
               itself when sb = 7, as func[11:9] says (0 always, 1 equal,
               2 not equal; 3 to 7 never taken);
               func[12] set: a taken branch cancels the other slot;
-              pb must equal pa and imm must fit the field
+              pb must equal pa and imm must fit the field's bits below
+              bit 64 (imm < 2^(64 - pa))
 8     DRD     directory read of line F(A) (len 26); result to rd (section 6.4)
 9     DWR     directory write of line F(A) (table 5.5)
 10    SEND    message to the mesh (table 5.6)
@@ -404,8 +405,8 @@ Op    Name    Action
 The branch unit compares the two fields in place, at bit pa of both
 operands, so no rotate stands on its operand path, which is the longest
 path of the read stage. The assembler refuses a branch whose pb differs
-from its pa or whose immediate does not fit the field, and for every
-other branch this is the same as comparing F(A) with F(B).
+from its pa or whose immediate does not fit the field's bits below bit 64,
+and for every other branch this is the same as comparing F(A) with F(B).
 
 Both slots read their sources before either writes, and a later slot
 never sees the other slot's result in the same bundle. A bundle holds at
@@ -474,8 +475,9 @@ dependent EXT, INS, MASK, LOGIC, LOW or CNT issues in the next cycle. A
 DRD result is forwarded in the cycle it arrives, 6 cycles after its issue
 without contention, and written one cycle later; a scoreboard holds a
 bundle that reads or writes its register until then. A branch reads its
-operands one cycle before it issues, so a branch that depends on the
-previous bundle of its context issues three cycles after it, and a
+operands one cycle before it issues and takes no forwarded operand, so a
+branch that depends on the previous bundle of its context waits, is
+picked again and issues four cycles after it, and a
 branch that is not taken costs its context two cycles. DRD, DWR, SEND,
 MRD and MWR take F(A) and F(B) 26 bits wide, whatever len holds.
 
@@ -590,13 +592,14 @@ Bits       Use
 63:60      slice of the returned entry
 =========  =======================================================
 
-On a miss with an invalid way free, bits 55:0 are zero and bit 57 gives
-the free way (way 0 first). An uncorrectable result has bits 55:0 zero,
-way 0 and full 0. A victim carries its own slice, from its tag bit 14;
-every other result carries the request's slice. On a miss without one, the bank offers a way
-that is not busy, a shared one before an owned one, way 0 before way 1;
-if both are busy it returns way 0 with state busy. A poisoned way is never
-free and never offered.
+A hit needs a valid state, and an invalid way is free whatever its tag. On
+a miss with an invalid way free, bits 55:0 are zero and bit 57 gives the
+free way (way 0 first). An uncorrectable result has bits 55:0 zero, way 0
+and full 0. A victim carries its own slice, from its tag bit 14; every
+other result carries the request's slice. On a miss without one, the bank
+offers a way that is not busy, a shared one before an owned one, way 0
+before way 1; if both are busy it returns way 0, with its own slice, and
+state busy. A poisoned way is never free and never offered.
 
 6.5 Bank pipeline
 -----------------
@@ -641,8 +644,9 @@ enters the write buffer, and the tag is compared on the corrected word in
 cycle 4. A pending write therefore reaches a same-line read without a
 stall. The pipeline model (section 15) checks this timing.
 
-Every read or write, raw operations excepted, checks both ways of its
-set. Each way with a corrected error is counted and written back
+Every read or write of a handler or of the prefetch checks both ways of
+its set. Configuration accesses, to either window, count, write back and
+log nothing. Each way with a corrected error is counted and written back
 corrected, as the request saw it, never as a raw corrected word that
 misses a pending write. Each uncorrectable way is counted, so a counter
 can rise by two in one cycle, and the bank reports the set and its last
@@ -660,7 +664,7 @@ uncorrectable errors.
 ----------------
 
 After a core reset every bank writes all 256 sets of both ways with an
-invalid, correctly encoded entry, one set a cycle. No port accepts a
+all-zero word (entry and check bits 0), one set a cycle. No port accepts a
 transfer until the walk ends, 256 cycles after the reset tree releases
 the banks.
 
@@ -703,7 +707,8 @@ old access's acknowledge never completes a new one.
 The bridge stages four 32-bit writes into one 128-bit bundle, because the
 microcode macro has no write mask. A jump-table entry changes in one 32-bit
 write. Microcode is written only into bundles that no jump-table entry
-reaches, or while ``CTRL.stop`` holds dispatch and every context is idle.
+reaches, or while ``CTRL.stop`` is set and ``STATUS`` shows every context
+idle and dispatch idle (bits 1 and 2).
 
 9. Clocks, resets and modes
 ===========================
@@ -753,8 +758,8 @@ after it.
 ===================  ==================================================================
 Port group           Behaviour
 ===================  ==================================================================
-mesh receive         no credit is returned during reset or the walk; the eight initial
-                     header credits (four of each class) and the data credits follow as
+mesh receive         no credit is returned during reset or the walk; the eight header
+                     credits of each class and the four data credits follow as
                      one pulse a cycle per wire from the cycle after the walk ends
 mesh transmit        valid low during reset; credits counted from the first cycle
                      after the pin's release (through the two delay flops)
