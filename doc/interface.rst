@@ -65,8 +65,9 @@ The node gives the mesh stop eight header credits of each class and four
 data credits. It sends them after reset as one pulse a cycle on each wire,
 starting in the cycle after the initial walk ends. In the other direction
 the mesh stop must give the node at least four header credits of each
-class and eight data credits, because the credit loop takes about six
-cycles and the sustained rate sends a line every two cycles. A header may be sent
+class and eight data credits (the node takes up to 255 on each wire),
+because the credit loop takes about six cycles and the sustained rate
+sends a line every two cycles. A header may be sent
 only with a credit of its class (``msg_type[7]``). Data flits follow their
 headers in header order, two per line, low half first. A data flit may
 come in its header's cycle or later, never before it.

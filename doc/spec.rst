@@ -696,7 +696,9 @@ synchronizers, with the address and data held stable as qualified data.
 A level that says the core is in reset or in its initial walk crosses
 back to ``hclk`` through its own synchronizer. A transfer held when it
 rises ends with ERROR, and a transfer started while it is high ends with
-ERROR.
+ERROR. The read data and the error flag cross back as qualified data on
+the acknowledge. No reset clears them, so an answer that a core reset
+meets while its acknowledge crosses still reaches the bus as given.
 
 The ``clk`` side takes a request only after it has seen the request low
 since its own reset. After its own reset the ``hclk`` side raises a flush
