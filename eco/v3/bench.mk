@@ -70,14 +70,17 @@ v3-bench-noprobe: v3-bench-model $(V3_BENCH)/noprobe/obj/$(BENCH_TOP)
 
 # The release 3.0 bench and cases on the release 2.1 RTL, which is ECO 2's.
 # Every new case except the guard must fail there, and the guard must pass.
-# The first failing line of each case is printed.
+# The first failing line of each case is printed. The 2.1 credit counters'
+# own bound assertion stops the run at the first 16-credit case, so the run
+# goes on past assertion errors.
 V3_OLD_RTL   ?= $(MECO_SRC)/rtl
-V3_OLD_FAIL  := TBD
-V3_OLD_PASS  := TBD
+V3_OLD_FAIL  := core reset during a refused read|transmit credits class 0 at 16|transmit credits class 1 at 16|transmit credits data at 16|transmit credits class 0 at 255|transmit credits class 1 at 255|transmit credits data at 255
+V3_OLD_PASS  := transmit credits at 15
 
 v3-bench-old: v3-src meco-src
 	$(call v3_build,$(V3_BENCH)/old,$$(sed 's|^rtl/|$(V3_OLD_RTL)/|' $(V3_SRC)/rtl/files.f),$(V3_TB))
-	-@$(V3_BENCH)/old/obj/$(BENCH_TOP) +test=directed +period_ns=$(BENCH_PERIOD) > $(V3_BENCH)/old/directed.log 2>&1
+	-@$(V3_BENCH)/old/obj/$(BENCH_TOP) +test=directed +period_ns=$(BENCH_PERIOD) +verilator+error+limit+1000 \
+	  > $(V3_BENCH)/old/directed.log 2>&1
 	@log=$(V3_BENCH)/old/directed.log; failed=0; \
 	echo "$(V3_OLD_FAIL)" | tr '|' '\n' > $(V3_BENCH)/old/cases.txt; \
 	while read -r title; do \
