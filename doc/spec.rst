@@ -1670,3 +1670,51 @@ cases also fail unless the probe saw three banks report in one cycle and
 two banks meet the clearing write's cycle. Sign-off's bench binds no
 probe, so it cannot tell that a turn or a kept step came from reports
 that met in one cycle.
+
+17.7 Release 3.0 cases
+----------------------
+
+Release 3.0 counts up to 255 transmit credits on each wire and keeps the
+configuration error flag through a core reset (sections 2 and 8). Its RTL
+and bench patches apply after those of ECO 2. Table 17.11 lists the new
+cases of the ``directed`` run. Each credit case resets the core, has the
+mesh stop give N credits on one wire from the cycle after ``rst_n``
+rises and the minimum on the others, withholds that wire's returns while
+the bench offers 14 more headers or flits than N, and requires exactly N
+to leave. The returns then flow, and every transaction must complete with
+the right messages, data and acknowledgement counts, with no RETRY or
+ERROR. Class-0 headers are made by forwards: owners take the lines with
+GETM first, and cores of another stop then send GETS or GETM. Each case
+except the guard was seen to fail on the release 2.1 RTL, which sends no
+header or flit on 16 credits and 15 on 255, and ends the refused read OKAY
+at starts 9 to 14. With the patches the ``directed`` run takes 185,636
+cycles.
+
+================================  ============================================
+Case                              What it checks
+================================  ============================================
+core reset during a refused read  a read of 0x0006_0000 with ``rst_n`` low for
+                                  14 cycles from 0 to 47 cycles after the
+                                  address phase: the two-cycle ERROR at every
+                                  start, no stray ``ahb_hresp`` for 8 hclk
+                                  cycles after the reset, and a jump-table
+                                  read then ends OKAY with its value
+transmit credits at 15            guard: 15 credits on every wire, one wire
+                                  withheld at a time
+transmit credits class 0 at 16    16 credits on ``mesh_tx_hdr_credit[0]``
+transmit credits class 1 at 16    16 credits on ``mesh_tx_hdr_credit[1]``
+transmit credits data at 16       16 credits on ``mesh_tx_dat_credit``
+transmit credits class 0 at 255   255 credits on ``mesh_tx_hdr_credit[0]``
+transmit credits class 1 at 255   255 credits on ``mesh_tx_hdr_credit[1]``
+transmit credits data at 255      255 credits on ``mesh_tx_dat_credit``
+================================  ============================================
+
+The release 2.1 counters' bound assertion stops a Verilator run at the
+first 16-credit case, so the run on the 2.1 RTL (``make v3-bench-old``)
+goes on past assertion errors. The sweep's starts fall on whatever phase
+of ``hclk`` each one meets, since the two clocks drift against each other.
+No case gives more than the 255 credits that the interface allows, and the
+unit bench of mesh_tx counts only up to 4. The sign-off's fault check
+applies four faults to the 3.0 copy (header counters of 4 bits, the data
+counter of 4 bits, every counter of 7 bits, and the error flag cleared by
+the core reset), and the bench must fail on each.

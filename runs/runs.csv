@@ -20,3 +20,4 @@ eco2-t1,final,-47.9,-290.2,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
 eco2-t2,final,-17.7,-131.8,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
 eco2-t3,final,-34.4,-139.3,10.0,0,0,18417,0.652,2026-12-23,43800ff+,modified
 eco2,final,5.8,0.0,10.0,0,0,18417,0.652,2026-12-23,8a428e6,clean
+v3,final,14.6,0.0,10.0,0,0,18445,0.652,2026-12-24,e4475eb,clean

@@ -59,3 +59,18 @@ gaida_dnc_v2,setup_slack_ns,0.021138
 gaida_dnc_v2,synth_cells,92805
 gaida_dnc_v2,timed_endpoints,113940
 gaida_dnc_v2,wire_length_um,1.08992e+06
+gaida_dnc_v3,bench_cycles,12856
+gaida_dnc_v3,bench_request_interval,1.894
+gaida_dnc_v3,cell_area_um2,18445.2
+gaida_dnc_v3,core_area_um2,53539.3
+gaida_dnc_v3,die_area_um2,55565.1
+gaida_dnc_v3,excepted_endpoints,384
+gaida_dnc_v3,exceptions,10
+gaida_dnc_v3,hold_slack_ns,0.008069
+gaida_dnc_v3,max_delays_ns,10.8333
+gaida_dnc_v3,period_ns,0.8333
+gaida_dnc_v3,power_mw,181.183
+gaida_dnc_v3,setup_slack_ns,0.015548
+gaida_dnc_v3,synth_cells,92676
+gaida_dnc_v3,timed_endpoints,113990
+gaida_dnc_v3,wire_length_um,1.09255e+06
