@@ -86,10 +86,12 @@ mc_cmd_ready    in    1      the controller takes the command
 mc_cmd          out   64     {op[1:0], 36'b0, line[25:0]}; op 01 read, 10 write
 mc_rd_valid     in    1      a read beat is on mc_rd_data
 mc_rd_ready     out   1      the node takes the beat
-mc_rd_data      in    256    read beat; two per line in command order
+mc_rd_data      in    256    read beat; two per line, low half first, in command
+                             order
 mc_wr_valid     out   1      a write beat is on mc_wr_data
 mc_wr_ready     in    1      the controller takes the beat
-mc_wr_data      out   256    write beat; two per write command, in command order
+mc_wr_data      out   256    write beat; two per write command, low half first,
+                             in command order
 ==============  ====  =====  =================================================
 
 The controller returns read beats in command order and orders a read after
@@ -161,9 +163,10 @@ Entry e is ``{bank[3:0], set[7:0], way}``, so e runs from 0 to 8191 and
 banks at or above ``DIR_BANKS`` answer ERROR.
 
 Table 4.1 gives a jump-table entry. A message whose opcode has no valid
-entry, or whose entry marks its start offset for dropping, is dropped and
-counted in BAD_MSG. A drop at offset 6 is not counted, because the bank
-has counted the uncorrectable entry already.
+entry is dropped at its jump-table read, before any directory read, and
+is always counted. A message whose entry marks its start offset for
+dropping is dropped and counted in BAD_MSG, except at offset 6, because
+the bank has counted the uncorrectable entry already.
 
 ======  ==============================================================
 Bits    Field
@@ -180,8 +183,9 @@ Bits    Field
 ======  ==============================================================
 
 A microcode bundle is written by four word writes, and word k holds bundle
-bits 32k+31:32k. Words 0, 1 and 2 are staged, and the write of word 3
-writes the whole bundle. A read returns the stored word, not the staged
+bits 32k+31:32k. Words 0 to 2 are staged in one register each, shared by
+every bundle, so word 3 writes its bundle with the words 0 to 2 last
+written to any bundle. A read returns the stored word, not the staged
 one.
 
 A raw directory write stages word 0 and writes the 64-bit stored word
@@ -192,7 +196,9 @@ and the flags in bits 31:24: bit 24 corrected, bit 25 uncorrectable. The
 word is decoded by the configuration port, and nothing is counted, written
 back or logged. A write to the entry window stages word 0 and writes the
 entry with word 1 (bits 23:0 give entry bits 55:32) as a full write, with
-fresh check bits.
+fresh check bits. Word 0 of the two directory windows shares one staging
+register, so a word 1 write uses the word 0 last written to either
+window.
 
 Table 4.2 gives the control and status registers.
 
@@ -244,11 +250,11 @@ changes nothing, and only a core reset clears the log.
 
 The error counters are 16-bit and saturating. A write to either counter
 of a bank clears both of that bank's counters, and an error in the same
-cycle as the clear is kept. The
-registers reset with the core reset, except that the AHB side's own state
-resets with ``hresetn``. From release 1.1, ``ahb_hreadyout`` is high from
-the third hclk cycle of ``hresetn`` low, at power-on too; in release 1.0
-it is high from the fourth (Gaida-DNC Specification, section 9.2).
+cycle as the clear is kept. The registers reset to zero with the core
+reset, except that the AHB side's own state resets with ``hresetn``. From
+release 1.1, ``ahb_hreadyout`` is high from the third hclk cycle of
+``hresetn`` low, at power-on too; in release 1.0 it is high from the
+fourth (Gaida-DNC Specification, section 9.2).
 
 5. Where requests meet
 ======================
@@ -287,7 +293,9 @@ AHB directory access against a      Runs as the fourth requester; ordered with t
 running handler at one bank         accesses by grant. A write is seen by every later grant.
 AHB raw write and a handler write   The later grant wins; the raw write bypasses the code.
 to one entry
-Core reset during an AHB transfer   The transfer ends with ERROR. The clk side takes no
+Core reset during an AHB transfer   The transfer ends with ERROR, unless the clk side
+                                    answered it before the reset reached the configuration
+                                    port; it then ends with that answer. The clk side takes no
                                     request until it has seen the request low since its reset.
 AHB reset during a transfer         The old access finishes on the clk side, and is flushed
                                     before the first transfer after the reset starts, so its
@@ -295,6 +303,7 @@ AHB reset during a transfer         The old access finishes on the clk side, and
 Core reset during mesh traffic      Every queue, context and buffer empties; credits restart
                                     from zero on both sides; the walk rewrites the directory.
                                     Messages in flight are lost, as the whole channel domain
-                                    resets together.
+                                    resets together. The jump table and the microcode store
+                                    keep their contents.
 Memory read and write to one line   Ordered by the memory controller in command order.
 ==================================  ==========================================================

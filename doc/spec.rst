@@ -334,7 +334,8 @@ message header (H, 128 bits), its PC, a line buffer number and two fields
 that dispatch derives from the header's source: the sender's core number
 and its one-hot stop mask. Building them from the separate x and y fields
 would take four dependent bundles. At handler start dispatch writes r0
-with the prefetched directory result (section 6.4) and clears r1 to r3.
+with the prefetched directory result (section 6.4), or zero for an entry
+without prefetch, and clears r1 to r3.
 
 5.2 Operand sources
 -------------------
@@ -444,7 +445,8 @@ func bits  Meaning
            2 H's requester fields, 3 this node (NODE_ID, txn 0)
 4          the line follows from the context's buffer
 5          ack_count := F(B) (len 8), else 0
-6          line := F(B) (len 26), else H's line
+6          line := F(B) (len 26), else H's line; for MRD and MWR this
+           is also the line of the memory command
 =========  ==============================================================
 
 The message type is imm[7:0]. The txn_id is H's req_txn for destination
@@ -547,7 +549,8 @@ check bit j has the unit column 1 << j. Check bit j is the parity of the
 data bits whose column has bit j set. The syndrome is the stored check
 word xor the recomputed one. A zero syndrome is clean, a syndrome equal to
 a data column corrects that bit, one of weight 1 is a check-bit error
-(the data is correct), and any other is uncorrectable.
+(the data is correct), and any other is uncorrectable. A check-bit error
+counts as a corrected error.
 
 6.2 Banks and mapping
 ---------------------
@@ -766,7 +769,8 @@ mesh receive         no credit is returned during reset or the walk; the eight h
 mesh transmit        valid low during reset; credits counted from the first cycle
                      after the pin's release (through the two delay flops)
 memory controller    valid low and mc_rd_ready low during reset and the walk
-AHB, core reset      a held or new transfer ends with ERROR while the core is not ready
+AHB, core reset      a held or new transfer ends with ERROR while the core is not ready,
+                     unless the clk side answered it before the reset (section 8)
 AHB, hclk reset      ahb_hreadyout high from the third hclk cycle of hresetn low (release
                      1.0: from the fourth); the first transfer after reset waits until
                      the flush is acknowledged
